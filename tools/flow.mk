@@ -20,6 +20,8 @@ top_DESIGN := mpm
 top_RTL = $(sort $(wildcard rtl/common/*.v rtl/top/*.v rtl/lane/*.v))
 top_BLACKBOXES := mpm_lane
 top_MACROS := fakeram7_2048x39
+# The top starts again whenever the lane's views are written anew.
+top_LAYOUT_INPUTS = $(wildcard $(FLOW_BUILD)/mpm_lane/views/mpm_lane.lef)
 
 # LIBRARIES
 # Synthesis maps at the slow corner over three thresholds. Standard cells come first, since the first file sets the
@@ -56,7 +58,7 @@ define level_rules
 $(1)_SYNTH := $(FLOW_BUILD)/synth/$($(1)_DESIGN)
 $(1)_RESULTS := $(call orfs_results,$($(1)_DESIGN))
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) clean-$(1)
 
 synth-$(1): $$($(1)_SYNTH)/$($(1)_DESIGN).v
 
@@ -75,7 +77,7 @@ $$($(1)_SYNTH)/$($(1)_DESIGN).v: $$($(1)_RTL) constraints/$($(1)_DESIGN).sdc too
 	gatesyn --run-record $$($(1)_SYNTH)/run.json tools/synth.tcl > $$($(1)_SYNTH)/synth.log 2>&1
 
 # A new netlist, constraint or layout setting starts the layout afresh.
-$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_SYNTH)/$($(1)_DESIGN).v constraints/$($(1)_DESIGN).sdc \
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_SYNTH)/$($(1)_DESIGN).v constraints/$($(1)_DESIGN).sdc $$($(1)_LAYOUT_INPUTS) \
         $$(filter-out %/picture.tcl %/abstract.tcl,$$(wildcard flow/$($(1)_DESIGN)/* flow/common/*.tcl))
 	rm -rf $(FLOW_BUILD)/$($(1)_DESIGN)/results $(FLOW_BUILD)/$($(1)_DESIGN)/logs $(FLOW_BUILD)/$($(1)_DESIGN)/reports $(FLOW_BUILD)/$($(1)_DESIGN)/objects
 	mkdir -p $$($(1)_RESULTS)
@@ -100,6 +102,10 @@ grt-$(1): place-$(1)
 
 route-$(1): place-$(1)
 	$$(call orfs,$($(1)_DESIGN)) route
+
+# Fill, extraction, the final netlist and the GDS.
+final-$(1): route-$(1)
+	$$(call orfs,$($(1)_DESIGN)) finish
 
 clean-$(1):
 	rm -rf $$($(1)_SYNTH) $(FLOW_BUILD)/$($(1)_DESIGN)
@@ -126,7 +132,55 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call picture_rules,$(level))))
 
-# LANE VIEWS
+# LANE HAND-OFF VIEWS
+# From the routed lane: Liberty at three corners, one a session, with the extracted wires; the LEF abstract; the
+# netlist, parasitics, constraints and GDS. The top is built on these.
+LANE_VIEWS := $(FLOW_BUILD)/mpm_lane/views
+.PHONY: views-lane
+views-lane: final-lane
+	rm -rf $(LANE_VIEWS)
+	mkdir -p $(LANE_VIEWS)
+	for corner in slow:SS typical:TT fast:FF; do \
+	    VIEW_CORNER=$${corner%:*} \
+	    VIEW_LIBS="$(call corner_libs,$${corner#*:}) $(foreach name,$(lane_MACROS),$(ASAP7)/lib/NLDM/$(name).lib)" \
+	    VIEW_DB=$(lane_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(lane_RESULTS)/6_final.spef \
+	    VIEW_DIR=$(LANE_VIEWS) \
+	    CONSTRAINTS_FILE=constraints/mpm_lane.sdc \
+	    $(LAYPNR) -exit flow/mpm_lane/abstract.tcl > $(LANE_VIEWS)/$${corner%:*}.log 2>&1 || exit 1; \
+	done
+	cp $(lane_RESULTS)/6_final.gds $(LANE_VIEWS)/mpm_lane.gds
+	cp $(lane_RESULTS)/6_final.v $(LANE_VIEWS)/mpm_lane.v
+	cp $(lane_RESULTS)/6_final.spef $(LANE_VIEWS)/mpm_lane.spef
+	cp $(lane_RESULTS)/6_final.sdc $(LANE_VIEWS)/mpm_lane.sdc
+	cp $(lane_RESULTS)/6_final.def $(LANE_VIEWS)/mpm_lane.def
+
+# BLOCK HAND-OFF VIEWS
+# The block as chip integration takes it: Liberty at three corners, each on the lane's view of that corner, the LEF
+# abstract, the merged GDS, and both levels' netlists, parasitics and constraints.
+TOP_VIEWS := $(FLOW_BUILD)/mpm/views
+.PHONY: views-top views
+views-top: final-top
+	rm -rf $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow:SS typical:TT fast:FF; do \
+	    VIEW_CORNER=$${corner%:*} \
+	    VIEW_LIBS="$(call corner_libs,$${corner#*:}) $(LANE_VIEWS)/mpm_lane_$${corner%:*}.lib $(ASAP7)/lib/NLDM/fakeram7_2048x39.lib" \
+	    VIEW_DB=$(top_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(top_RESULTS)/6_final.spef \
+	    VIEW_DIR=$(TOP_VIEWS) \
+	    CONSTRAINTS_FILE=constraints/mpm.sdc \
+	    $(LAYPNR) -exit flow/mpm/abstract.tcl > $(TOP_VIEWS)/$${corner%:*}.log 2>&1 || exit 1; \
+	done
+	cp $(top_RESULTS)/6_final.gds $(TOP_VIEWS)/mpm.gds
+	cp $(top_RESULTS)/6_final.v $(TOP_VIEWS)/mpm.v
+	cp $(top_RESULTS)/6_final.spef $(TOP_VIEWS)/mpm.spef
+	cp $(top_RESULTS)/6_final.sdc $(TOP_VIEWS)/mpm.sdc
+	cp $(LANE_VIEWS)/mpm_lane.v $(LANE_VIEWS)/mpm_lane.spef $(LANE_VIEWS)/mpm_lane.sdc $(TOP_VIEWS)/
+
+views: views-lane views-top
+
+# LANE VIEWS FROM PLACEMENT
 # The lane's Liberty at three corners, one a session, and its LEF abstract, from the placed database.
 .PHONY: abstract-lane
 abstract-lane: place-lane
