@@ -54,7 +54,10 @@ if {!$shift} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without drivers, since the clock port's driver would count into every arc.
+if {![info exists ::writing_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # PORT BUDGETS

@@ -14,8 +14,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/mpm.sdc
 export CONSTRAINTS_FILE = $(SDC_FILE)
 
 # LIBRARIES AND CORNERS
-# The lane partition comes as the abstract and timing views written from its placed database. The rule SRAMs' view
-# is typical only and serves both corners.
+# The lane partition comes as the abstract, timing views and GDS written from its routed database. The rule SRAMs'
+# view is typical only and serves both corners.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -25,6 +25,8 @@ export ADDITIONAL_LEFS = $(LANE_VIEWS)/mpm_lane.lef $(PLATFORM_DIR)/lef/fakeram7
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/mpm_lane_slow.lib $(SRAM_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/mpm_lane_slow.lib $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/mpm_lane_fast.lib $(SRAM_LIB)
+export ADDITIONAL_GDS = $(LANE_VIEWS)/mpm_lane.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
 # The die follows the partition's size: two partitions and the spine wide, two partitions and the channel high. The
@@ -54,10 +56,18 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/placed_repair.tcl
 
 # CLOCK TREE
-# Port budgets follow the built tree, so timing repair waits for the constraints to be read again.
+# The partitions' clock pins carry their trees' insertion delay in their timing views, and the spine's registers are
+# balanced to it. The rule SRAMs join the register tree after it is built, and port budgets follow the tree, so
+# timing repair waits for the constraints to be read again.
+export PRE_CTS_TCL = $(COMMON_DIR)/clock_tree_prepare.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
+    -max_skew 40 -sink_clustering_size 16 -sink_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/clock_tree_built.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_repair.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl

@@ -1,15 +1,22 @@
 # TIMING VIEW
 # One corner a session: with several loaded, the fast view would take the slow clock-to-output. The constraints are
-# read without drivers and derates, which the top applies to the block itself.
+# read without drivers and derates, which the top applies to the block itself. From the routed database the view
+# carries the built tree and the extracted wires, and from the placed one ideal clocks and estimates.
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(VIEW_DB)
 set ::writing_views 1
+set routed [info exists ::env(VIEW_SPEF)]
+set ::clock_tree_built $routed
 read_sdc $::env(CONSTRAINTS_FILE)
 unset_timing_derate
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+}
 write_timing_model -library_name mpm_lane_$::env(VIEW_CORNER) -cell_name mpm_lane $::env(VIEW_DIR)/mpm_lane_$::env(VIEW_CORNER).lib
 
 # ABSTRACT
