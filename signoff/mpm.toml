@@ -1,5 +1,10 @@
-include = "signoff/mpm.limits.toml"
+include = ["signoff/mpm.limits.toml", "flow/mpm/bumps.toml"]
 design = "designs/mpm.json"
+
+[files]
+synth = "build/synth/mpm/mpm.v"
+def = "build/mpm/results/asap7/mpm/base/6_final.def"
+gds = "build/mpm/results/asap7/mpm/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -15,6 +20,7 @@ sdc = ["constraints/mpm_shift.sdc"]
 [[macro]]
 name = "mpm_lane"
 lef = "build/mpm_lane/views/mpm_lane.lef"
+gds = "build/mpm_lane/views/mpm_lane.gds"
 lib = { slow = "build/mpm_lane/views/mpm_lane_slow.lib", typical = "build/mpm_lane/views/mpm_lane_typical.lib", fast = "build/mpm_lane/views/mpm_lane_fast.lib" }
 
 [[macro]]

@@ -1,6 +1,11 @@
 include = "signoff/mpm_lane.limits.toml"
 design = "designs/mpm_lane.json"
 
+[files]
+synth = "build/synth/mpm_lane/mpm_lane.v"
+def = "build/mpm_lane/results/asap7/mpm_lane/base/6_final.def"
+gds = "build/mpm_lane/results/asap7/mpm_lane/base/6_final.gds"
+
 # MODES
 [[mode]]
 name = "func"
