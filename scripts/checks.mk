@@ -1,0 +1,95 @@
+.PHONY: check-slvt check-slvt-bad-case check-ir-sum check-ir-sum-bad-case check-flat-timing check-flat-timing-lane \
+    check-flat-timing-bad-case
+
+# INPUTS
+# Each check exits with 1 on a miss and 2 when it can't run, and writes to build/checks/.
+CHECKS = $(BUILD)/checks
+LANE_ROUTED ?= $(BUILD)/mpm_lane/results/asap7/mpm_lane/base
+TOP_ROUTED ?= $(BUILD)/mpm/results/asap7/mpm/base
+LANE_RUN ?= $(BUILD)/signoff/mpm_lane
+TOP_RUN ?= $(BUILD)/signoff/mpm
+
+# SLVT SHARE
+# Each level's routed DEF, or its placed one until it routes
+SLVT_LANE ?= $(firstword $(wildcard $(LANE_ROUTED)/6_final.def) $(BUILD)/mpm_lane/placed.def)
+SLVT_TOP ?= $(firstword $(wildcard $(TOP_ROUTED)/6_final.def) $(BUILD)/mpm/placed.def)
+
+check-slvt:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; python3 scripts/check_slvt.py $(SLVT_LANE) $(SLVT_TOP) | tee $(CHECKS)/slvt.log
+
+check-slvt-bad-case:
+	python3 scripts/check_slvt.py tests/cases/slvt_bad_lane.def; test $$? -eq 1
+
+# IR DROP OF BOTH LEVELS
+# The sign-off runs of the lane and the top, as folders or report.json files
+IR_LANE ?= $(LANE_RUN)
+IR_TOP ?= $(TOP_RUN)
+
+check-ir-sum:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; python3 scripts/check_ir_sum.py --lane $(IR_LANE) --top $(IR_TOP) | tee $(CHECKS)/ir_sum.log
+
+# The bad pair must miss, and a report whose drop can't be read must stop the check.
+check-ir-sum-bad-case:
+	python3 scripts/check_ir_sum.py --lane tests/cases/ir_sum_bad_lane.json --top tests/cases/ir_sum_bad_top.json; \
+	    test $$? -eq 1
+	python3 scripts/check_ir_sum.py --lane tests/cases/ir_sum_bad_lane.json --top tests/cases/ir_sum_unparsed_top.json; \
+	    test $$? -eq 2
+
+# FLAT TIMING
+# Each level's routed netlist and SPEF from its sign-off run. Until the lane has one, its routed netlist and an
+# extraction of its routed DEF stand in. CORNER in a SPEF path is replaced by each corner's name.
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS TT FF
+FLAT_LANE_NETLIST ?= $(firstword $(wildcard $(LANE_RUN)/layout/final.v) $(LANE_ROUTED)/6_final.v)
+FLAT_LANE_SPEF ?= $(if $(wildcard $(LANE_RUN)/parasitics/*.spef),$(LANE_RUN)/parasitics/CORNER.spef,$(CHECKS)/mpm_lane/mpm_lane.spef)
+FLAT_TOP_NETLIST ?= $(TOP_RUN)/layout/final.v
+FLAT_TOP_SPEF ?= $(TOP_RUN)/parasitics/CORNER.spef
+FLAT_SDC_func ?= constraints/mpm.sdc
+FLAT_SDC_shift ?= constraints/mpm_shift.sdc
+FLAT_LANE_SDC_func ?= constraints/mpm_lane.sdc
+FLAT_LANE_SDC_shift ?= constraints/mpm_lane_shift.sdc
+
+LANE_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+$(CHECKS)/mpm_lane/mpm_lane.spef: $(LANE_ROUTED)/6_final.def scripts/extract_parasitics.tcl
+	@mkdir -p $(dir $@)
+	EXTRACT_DEF=$< EXTRACT_LEFS="$(LANE_MACRO_LEFS)" EXTRACT_SPEF=$@ \
+	    openroad -no_splash -exit scripts/extract_parasitics.tcl > $(CHECKS)/mpm_lane/extract.log 2>&1
+
+# One session for each mode and corner: folder, design, SDC variable, netlists, SPEF, block and block SPEF. The
+# worst status of the sessions is the target's.
+flat_session = \
+	out=$(CHECKS)/$(1)/$(mode)-$(corner); \
+	mkdir -p $$out; \
+	FLAT_DESIGN=$(2) FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_SDC=$($(3)_$(mode)) FLAT_OUT=$$out \
+	FLAT_NETLISTS="$(4)" FLAT_SPEF=$(subst CORNER,$(corner),$(5)) \
+	FLAT_BLOCK=$(6) FLAT_BLOCK_SPEF=$(subst CORNER,$(corner),$(7)) \
+	    sta -no_splash -exit scripts/check_flat_timing.tcl > $$out/check.log 2>&1; \
+	result=$$?; \
+	if grep -q '^Flat timing of' $$out/check.log; then sed -n '/^Flat timing of/,$$p' $$out/check.log; \
+	else grep '^ERROR' $$out/check.log; fi; \
+	if [ $$result -gt $$status ]; then status=$$result; fi;
+
+flat_sessions = status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(1),$(2),$(3),$(4),$(5),$(6),$(7)))) \
+	exit $$status
+
+# Both levels flat: the top with the lane at u_lane0 to u_lane3
+check-flat-timing: $(filter $(CHECKS)/%,$(FLAT_LANE_SPEF))
+	@$(call flat_sessions,flat,mpm,FLAT_SDC,$(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),mpm_lane,$(FLAT_LANE_SPEF))
+
+# The lane alone with its own constraints
+check-flat-timing-lane: $(filter $(CHECKS)/%,$(FLAT_LANE_SPEF))
+	@$(call flat_sessions,flat_lane,mpm_lane,FLAT_LANE_SDC,$(FLAT_LANE_NETLIST),$(FLAT_LANE_SPEF),,)
+
+# A lane whose second register is clocked through three delay cells, which gives negative slack and skew over
+# both limits in every copy
+check-flat-timing-bad-case:
+	@mkdir -p $(CHECKS)/flat_bad
+	FLAT_DESIGN=mpm FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=tests/cases/flat_timing_bad.sdc FLAT_OUT=$(CHECKS)/flat_bad \
+	FLAT_NETLISTS="tests/cases/flat_timing_bad_lane.v tests/cases/flat_timing_bad_top.v" \
+	FLAT_SPEF=tests/cases/flat_timing_bad_top.spef \
+	FLAT_BLOCK=mpm_lane FLAT_BLOCK_SPEF=tests/cases/flat_timing_bad_lane.spef \
+	    sta -no_splash -exit scripts/check_flat_timing.tcl; test $$? -eq 1
