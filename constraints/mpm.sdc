@@ -95,15 +95,15 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # SCAN PORTS
 # A chain holds flops of one clock, so its ports take that clock. The ring domain's chains are found through the
-# flops at their ends once they are stitched; until then every chain counts on clk.
-set ring_scan {}
-if {[llength [info commands all_fanin]]} {
-    set ends [concat \
-        [all_fanin -to [all_registers -clock ring_clk -data_pins] -startpoints_only] \
-        [all_fanout -from [all_registers -clock ring_clk -output_pins] -endpoints_only]]
-    set ring_scan [lmap end $ends {get_full_name $end}]
-}
-set budget [expr {$shift ? 4000 : 320}]
+# flops at their ends once they are stitched (the scan input is not a data pin); until then every chain counts on clk.
+# In functional use the scan ports are idle and get the whole cycle, since the partitions' chains run from the ports
+# to the partitions' pins with no spine register.
+set ring_registers [all_registers -clock ring_clk]
+set ends [concat \
+    [get_fanin -to [get_pins -of_objects $ring_registers -filter "direction == input"] -startpoints_only] \
+    [get_fanout -from [all_registers -clock ring_clk -output_pins] -endpoints_only]]
+set ring_scan [lmap end $ends {get_full_name $end}]
+set budget [expr {$shift ? 4000 : 0}]
 foreach port [get_ports {scan_in* scan_out*}] {
     set clock [expr {[get_full_name $port] in $ring_scan ? $ring : $core}]
     if {[get_property $port direction] eq "input"} {

@@ -36,13 +36,14 @@ name = "fakeram7_2048x39"
 model = ["models/fakeram7_2048x39.v"]
 
 # SCAN PORTS IN THE FUNCTIONAL MODE
-# The scan ports carry no traffic in the functional mode, but the chains' last
-# flops are functional registers, so their ports keep a budget of half the period.
+# The scan ports carry no traffic in the functional mode, and the partitions'
+# chains run from the ports to the partitions' pins with no spine register, so
+# they get the whole cycle.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.32]
-output_ns = [0.0, 0.32]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

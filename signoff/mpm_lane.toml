@@ -41,6 +41,12 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps the block's test interface, but has no asynchronous reset or clock to bypass in test, so nothing inside reads test_mode"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,38 +1,56 @@
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the leaf net of the register tree whose driver stands nearest to it, so that it is clocked
-# with the registers that read it.
+# Each SRAM clock pin gets a buffer of its own beside it, in parallel with the leaf buffer of its clock's register
+# tree that stands nearest, so that it is clocked with the registers that read it. Hung on the leaf net itself, the
+# macro's pin and wire slowed the leaf's edges beyond the clock slew limit.
 set block [ord::get_db_block]
 set leaves {}
 foreach net [$block getNets] {
-    if {![string match clknet_leaf_*_clk [$net getName]]} {
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] match root]} {
         continue
     }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend leaves [list $net $x $y]
-        }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
     }
+    lassign [$driver getAvgXY] found x y
+    lappend leaves [list [$driver getInst] $root $x $y]
 }
+set count 0
 foreach entry $::sram_clock_pins {
-    lassign $entry inst_name pin_name
-    set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm $pin_name]
+    lassign $entry inst_name pin_name clock_net
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 1e12
     foreach leaf $leaves {
-        lassign $leaf net x y
+        lassign $leaf buffer root x y
+        if {$root ne $clock_net} {
+            continue
+        }
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $buffer
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
-        [ord::dbu_to_microns $best_distance]]
+    if {$best eq ""} {
+        error "no leaf of $clock_net for $inst_name/$pin_name"
+    }
+    set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$count"]
+    set net [odb::dbNet_create $block "clknet_sram_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int($pin_x) - 2000}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Clock tree: %s/%s beside %s, whose leaf driver stands %.1f um away" $inst_name $pin_name \
+        [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr count
 }
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which the constraints find only once the tree is built.
@@ -43,6 +61,37 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 repair_timing_helper
+
+# OUTPUT PORT BUFFERS
+# The chain stitch hands a scan output its last flop's net, which also feeds logic, and repairs may take away a port
+# buffer. Each output port that shares its net with logic, or is driven by anything but a buffer, gets a buffer of its
+# own, which later repairs must keep.
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set count 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && \
+            [llength [$net getITerms]] == 1} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_master "port_buffer_$count"]
+    set port_net [odb::dbNet_create $block "port_net_$count"]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set_dont_touch [get_cells [$buffer getName]]
+    incr count
+}
+global_connect
+puts "Output ports given a buffer: $count"
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,7 +1,7 @@
 # ROUTE REPAIR
 # Where the router leaves violations, the cells under them stand too close for their pins to be reached. Each round
 # gives those cells a site of room on each side, legalizes, rips up the nets that moved or took part, and routes
-# again. It stops when the route is clean or after the given rounds.
+# again. It stops when the route is clean or after three rounds.
 proc violation_boxes { report } {
     set boxes {}
     if {![file exists $report]} {
@@ -72,7 +72,9 @@ proc repair_round { report margin } {
     foreach inst $cells {
         dict set before [$inst getName] [$inst getLocation]
     }
-    set_placement_padding -instances [dict values $crowded] -left 1 -right 1
+    if {[dict size $crowded] > 0} {
+        set_placement_padding -instances [dict values $crowded] -left 1 -right 1
+    }
     global_route -start_incremental
     detailed_placement
     set moved 0
@@ -108,12 +110,17 @@ proc repair_round { report margin } {
     return [llength $boxes]
 }
 
-set ::route_repair_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-for {set round 1} {$round <= 3} {incr round} {
-    if {[repair_round $::env(REPORTS_DIR)/5_route_drc.rpt 0.3] == 0} {
-        break
+proc repair_rounds { report } {
+    for {set round 1} {$round <= 3} {incr round} {
+        if {[repair_round $report 0.3] == 0} {
+            break
+        }
     }
 }
+
+set ::route_repair_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+repair_rounds $::env(REPORTS_DIR)/5_route_drc.rpt
+
 set left [llength [violation_boxes $::env(REPORTS_DIR)/5_route_drc.rpt]]
 puts "Route repair: $left violations left"
 set file [open $::env(REPORTS_DIR)/5_route_violations.txt w]

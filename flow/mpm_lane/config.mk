@@ -49,17 +49,21 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/placed_repair.tcl
 
 # CLOCK TREE
-# LVT buffers keep the insertion short and alike at every corner. Skew is held to 40 ps of the partition's 60, which
-# leaves 20 for routing. The SRAM clock pins join the register tree after it is built, and port budgets follow the
+# LVT buffers keep the insertion short and alike at every corner. Skew is held to 25 ps, so that the port registers
+# stay within sign-off's 32 ps of the mean arrival once the tree is routed. The SRAM clock pins join the register tree after it is built, and port budgets follow the
 # tree, so timing repair waits for the constraints to be read again.
 export PRE_CTS_TCL = $(COMMON_DIR)/clock_tree_prepare.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
-    -max_skew 40 -sink_clustering_size 16 -sink_clustering_max_diameter 30
+    -max_skew 25 -sink_clustering_size 16 -sink_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/clock_tree_built.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# Repairs at global route keep 30% of the slew limit and 20% of the capacitance limit in hand for the detours of the
+# detailed route.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 # The router's last violations sit at clusters of pin-dense cells, which the repair spreads and routes again.
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_repair.tcl
 
