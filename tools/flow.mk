@@ -132,6 +132,22 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call picture_rules,$(level))))
 
+# The routed level with its signal layers.
+lane_ROUTED_LAYERS := M2 M3 M4 M5 M6
+top_ROUTED_LAYERS := M2 M3 M4 M5 M6 M7
+
+define routed_picture_rules
+.PHONY: routed-picture-$(1)
+routed-picture-$(1):
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_RESULTS)/6_final.def \
+	    PICTURE_FILE=$(FLOW_BUILD)/$($(1)_DESIGN)/routed.png PICTURE_LAYERS="$($(1)_ROUTED_LAYERS)" \
+	    PICTURE_RESOLUTION=$($(1)_PICTURE_RESOLUTION) LANE_LEF=$(FLOW_BUILD)/mpm_lane/views/mpm_lane.lef \
+	    openroad -no_splash -exit $($(1)_PICTURE)
+	convert $(FLOW_BUILD)/$($(1)_DESIGN)/routed.png -resize 900x900 -colors 32 PNG8:runs/$($(1)_DESIGN)_routed.png
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call routed_picture_rules,$(level))))
+
 # LANE HAND-OFF VIEWS
 # From the routed lane: Liberty at three corners, one a session, with the extracted wires; the LEF abstract; the
 # netlist, parasitics, constraints and GDS. The top is built on these.
