@@ -5,7 +5,7 @@ SIM_PERIOD ?= 0.64
 SIM_RTL = $(wildcard models/*.v) $(wildcard rtl/common/*.v) $(wildcard rtl/lane/*.v) $(wildcard rtl/top/*.v)
 SIM_BENCH = tb/mpm_model_pkg.sv tb/mpm_tb.sv
 # runs are named TEST or TEST-SEED
-SIM_RUNS = workload carry stalls latency backpressure toggle ring resets bist random-1 random-2
+SIM_RUNS = workload carry stalls latency backpressure toggle ring resets bist bist_backpressure random-1 random-2
 
 SIM_VERILATOR_FLAGS = --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	-Wno-TIMESCALEMOD --x-initial unique --x-assign unique --top-module mpm_tb
