@@ -76,6 +76,7 @@
       "+test=ring",
       "+test=resets",
       "+test=bist",
+      "+test=bist_backpressure",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -122,3 +122,61 @@ floorplan check runs that CI makes on the placed designs.
        fall to the catch-all entry, which sets only driver and load.
      - sdc and constrained checks of the early sign-off run at the top
      - closed
+   * - DR-13
+     - A core reset alone while the ring runs: the ring-clock copy of
+       ``rst_n`` falls between ring edges and steers the 64 data flops at
+       ``ring_out``, so a word can leave valid with some bits from the FIFO
+       and some from the bypass. A ring reset alone does the same to the FIFO
+       pointers on the running core side, which can then look non-empty and
+       replay an old word. RTL simulation moves every bit at once, and timing
+       analysis does not time the clear-to-output paths.
+     - high
+     - Two plain flops of the same clock follow each reset synchronizer, and
+       only their output drives synchronous resets and the bypass select, so
+       each changes at an edge of its own clock. The minimum reset length
+       becomes 16 ns.
+     - ``test=resets`` and the output edge check of every run
+     - closed; the runs see a reset that reaches a port between edges, and
+       the paths from each synchronizer's clearing flops were traced once on
+       the elaborated RTL, which no run repeats
+   * - DR-14
+     - A one-byte literal in byte 0 of a ``sop`` beat is never found. The
+       ``sop`` clears the held count, the count masks the carried partial mask
+       for position 0 to zero, and the candidate vanishes. Position 1, whose
+       offset-2 term is carried too, and a two-byte literal in bytes 0 and 1
+       fail the same way.
+     - medium
+     - A byte that is not there matches the buckets that do not look at it.
+       A beat with no held bytes starts its partial masks as the one-byte
+       buckets for position 0 and the one- and two-byte buckets for position
+       1, and the count masks only the compare.
+     - ``test=carry``, flow starts
+     - closed
+   * - DR-15
+     - With ``match_ready`` low long enough to fill a lane's queue and stall
+       its pick with beats behind it, a BIST start that closes the lanes and
+       holds the merge waits for a pipeline that can drain only through the
+       merge, so the block hangs. With lighter traffic the pipeline drains
+       into queues that the merge no longer reads, and those records are
+       looked up after BIST in erased or reloaded rule tables.
+     - high
+     - A lane's BIST drains the lane while the merge runs on. A top BIST
+       closes every lane at the block ports and keeps the merge running until
+       every queue has had room for 2,048 cycles in a row and the queues and
+       the lookup are empty, and only then holds the merge for the march.
+     - ``test=bist_backpressure``
+     - closed
+   * - DR-16
+     - Both blocks on the chip's ring, the first with its core in reset. The
+       bypass passes words unchanged, so a write for the first block's lane 2,
+       sent with hop 2, is executed by lane 2 of the second block, and one for
+       the second block's lane 2, sent with hop 7, arrives there with hop 7
+       and is never executed. Resetting ``ring_out_valid`` by either reset
+       would stop the bypass altogether.
+     - high
+     - The bypass takes five from the hop count of a write or read addressed
+       beyond the block, and marks one addressed to a node of the block by
+       bit 2 of its op, which no node executes. Only the ring reset clears
+       ``ring_out_valid``.
+     - ``test=resets``, bypass with a model of the next block's nodes
+     - closed

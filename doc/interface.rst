@@ -96,6 +96,11 @@ that does not look at it). Bucket ``b`` has a candidate at ``p`` when bit ``b``
 is set in ``V[0](p) & V[1](p) & V[2](p)``. Candidates are taken in order of
 position, and within a position in order of bucket.
 
+So in the first beat of a flow (``c`` = 0) a bucket of hash length 1 can have
+a candidate at position 0, and one of hash length 1 or 2 at position 1. A
+one-byte literal in byte 0 of a ``sop`` beat, or a two-byte literal in bytes 0
+and 1, is found like any other.
+
 For a candidate at ``p`` in bucket ``b`` with hash length ``L`` (1 to 3) and
 seed ``seed``:
 
@@ -261,7 +266,8 @@ cycle, and each word leaves exactly once unless a reset drops it.
 Field             Bits    Meaning
 ================  ======  ===================================================
 ``taken``         63      set by the node that executed the word
-``op``            62:60   0 none, 1 write, 2 read, 3 write to every lane
+``op``            62:60   0 none, 1 write, 2 read, 3 write to every lane,
+                          5 and 6 a write or read marked by a bypass
 ``hop``           59:56   nodes still to pass before the addressed one
 ``table``         55:52   table number in the node
 ``index``         51:32   entry and word in the table
@@ -273,14 +279,28 @@ executes it, sets ``taken`` and passes it on with ``hop`` unchanged; with
 ``hop`` above 0 it passes the word on with ``hop`` decreased by one. So hop 0
 is lane 0, hop 3 is lane 3 and hop 4 is the top. Op 3 (broadcast) is executed
 by each of the four lane nodes, whatever ``hop`` is, and passed on with
-``hop`` unchanged and ``taken`` set; the top does not execute it. Op 0 and
-words already taken pass every node unchanged. A read returns the addressed
-register or table word in ``data``. A read or write of an index that no table
-has is taken and does nothing, and a read of it returns 0.
+``hop`` unchanged and ``taken`` set; the top does not execute it. Op 0, ops 4
+to 7 and words already taken pass every node unchanged. A read returns the
+addressed register or table word in ``data``. A read or write of an index that
+no table has is taken and does nothing, and a read of it returns 0.
 
 Each node passes every word on exactly 3 cycles after it arrives, so words keep
 their order. A word leaves ``ring_out`` after the ring crossing, the five nodes
 and the crossing back, in the order it entered.
+
+The chip's ring passes both blocks in turn, so a word for a node of the second
+block carries that node's number plus five. While a block's core is in reset,
+words pass round it in the ring domain as its five nodes would pass them if
+none executed them:
+
+* An untaken write or read with ``hop`` of 5 or more leaves with ``hop``
+  decreased by five.
+* An untaken write or read with ``hop`` below 5 is addressed to a node of the
+  block in reset. It leaves untaken, with ``hop`` unchanged and bit 2 of its
+  op set (op 5 or 6), so no node further on executes it and software can tell
+  it from a word that passed every node.
+* Every other word leaves unchanged. A broadcast is then executed by the lanes
+  of the following block alone.
 
 Lane tables
 ~~~~~~~~~~~
@@ -360,18 +380,37 @@ BIST is offline. A start in a lane lowers ``lane_ready``, lets every beat in the
 lane drain and waits until the top's queue for the lane has room, then runs a
 March C- test at speed over the lane's six SRAMs (writes ``0``, up ``r0 w1``,
 up ``r1 w0``, down ``r0 w1``, down ``r1 w0``, ``r0``) with solid
-backgrounds. At the end it clears every flow's opened flag and tables valid,
-sets done and fail, and raises ``lane_ready`` again. The literal copies then
-hold zeros, so every entry is empty until the tables are reloaded. A start in
-the top holds the merge, tests both rule SRAMs the same way, and clears the
-top's tables valid. A start while BIST runs is ignored.
+backgrounds. The merge keeps running, so the records of the drained beats are
+looked up and leave as usual. At the end the lane clears every flow's opened
+flag and tables valid, sets done and fail, and raises ``lane_ready`` again. The
+literal copies then hold zeros, so every entry is empty until the tables are
+reloaded.
+
+A start in the top lowers ``lane_ready`` of all four lanes at the block ports
+and keeps the merge running, so every record of a beat taken before the start
+is looked up with the rules in force then. A lane holds at most ten beats of
+at most 128 pick cycles each, so the top waits for 2,048 cycles in a row in
+which every lane queue has room, and then until the queues and the rule lookup
+are empty. Only then does it hold the merge and test both rule SRAMs the same
+way. At the end it clears the top's tables valid, sets done and fail, and
+raises ``lane_ready`` again. A ring access to a rule SRAM while the test runs
+is taken and does nothing.
+
+Busy reads 1 from a start until its end, and a start while BIST runs is
+ignored. Lane and top BIST may start together, also while ``match_ready`` is
+low. Each ends once ``match_ready`` has been high long enough to empty the
+queues.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
-synchronized into both clocks (asserted at once, released after two edges of
-that clock). Only control state is reset: valid bits, pointers, counters, flow
+synchronized into both clocks. A synchronizer clears two flops as soon as its
+pin falls and passes their output through two plain flops of its clock, so the
+logic sees a reset change only at an edge of its own clock. A reset holds the
+logic of each clock from the third or fourth rising edge of that clock after
+its pin falls, and the logic runs again from the fifth or sixth edge after the
+pin rises. Only control state is reset: valid bits, pointers, counters, flow
 flags, tables valid, the BIST state and the bucket masks and settings. SRAM
 contents and data registers are not reset.
 
@@ -379,28 +418,44 @@ contents and data registers are not reset.
 Event                              Result
 =================================  ==========================================================
 ``rst_n`` low                      every lane and the top drop every beat and record in
-                                   flight; ``lane_ready`` and ``match_valid`` are low; flows
-                                   are closed; bucket masks, settings and tables valid are
-                                   cleared. Ring words pass from ``ring_in`` to ``ring_out``
-                                   in the ring domain, not taken, two ring cycles later.
-``ring_rst_n`` low                 ``ring_out_valid`` is low and ring input is dropped; both
-                                   ring FIFOs are flushed; lanes keep matching.
+                                   flight; ``lane_ready`` and ``match_valid`` are low from
+                                   the fourth edge of ``clk``; flows are closed; bucket
+                                   masks, settings and tables valid are cleared. Ring words
+                                   pass from ``ring_in`` to ``ring_out`` in the ring domain,
+                                   two ring cycles later, as The ring describes.
+``ring_rst_n`` low                 ``ring_out_valid`` is low from the fourth edge of
+                                   ``ring_clk`` and ring input is dropped; both ring FIFOs
+                                   are flushed; lanes keep matching.
 either, while a word crosses       the word is lost and never repeated
 =================================  ==========================================================
 
-The minimum length of each reset, alone or together, is 14 ns: three ring
-cycles and three core cycles, long enough for both synchronizers of each
-domain and the FIFO flush. No port accepts a transfer while the logic behind it
-is in reset: ``lane_ready`` stays low until the lanes' reset has ended, and
-rises at the earliest 4 cycles after ``rst_n`` rises. The first beat offered
-then is taken normally.
+Until a reset holds, the ports work as before, and a beat, record or ring word
+in flight when it takes hold is lost. A ring word that arrives within six ring
+cycles after either pin falls or rises may be lost. Around a core reset alone
+it may instead pass round the core.
+
+The minimum length of each reset, alone or together, is 16 ns, four ring
+cycles. The FIFO flush sets it, because the side of a FIFO on the other clock
+must stay in reset until the cleared pointer of the ring side has crossed to
+it. The ring side clears its pointers by the fourth ring edge after the pin
+falls, at most 16 ns later, and the core side sees the zero within three more
+core cycles. The core side keeps its reset for more than three core cycles
+after the pin rises, so a pin held low for 16 ns is enough. The reverse
+crossing is shorter, because the core side clears within four core cycles.
+16 ns are also 25 core cycles, more than the 18 that a ring word takes from
+one FIFO to the other, so no word still in the core passes a ring reset.
+
+No port accepts a transfer while the logic behind it is in reset:
+``lane_ready`` stays low until the lanes' reset has ended, and rises at the
+earliest 8 cycles after ``rst_n`` rises. The first beat offered then is taken
+normally.
 
 Test
 ----
 
-Every flop but those of the reset synchronizers is a mux-D scan flop. Each lane
-has ``LANE_SCAN_CHAINS`` chains and the top ``TOP_SCAN_CHAINS``; ``scan_in``
-and ``scan_out`` are ordered lane 0 to lane 3, then the top. Chains hold at
-most 300 flops of one clock domain. With ``test_mode`` high, the reset
-synchronizers are bypassed by ``rst_n`` and ``ring_rst_n`` directly, and with
-``scan_en`` high every clock gate is open.
+Every flop but the two clearing flops of each reset synchronizer is a mux-D
+scan flop. Each lane has ``LANE_SCAN_CHAINS`` chains and the top
+``TOP_SCAN_CHAINS``; ``scan_in`` and ``scan_out`` are ordered lane 0 to lane 3,
+then the top. Chains hold at most 300 flops of one clock domain. With
+``test_mode`` high, the reset synchronizers are bypassed by ``rst_n`` and
+``ring_rst_n`` directly, and with ``scan_en`` high every clock gate is open.

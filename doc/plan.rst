@@ -258,30 +258,46 @@ modes are ``func`` and ``shift``, set by case analysis on ``test_mode`` and
 ``scan_en``.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
-synchronized into both clocks, so the spine has four synchronizers. They assert
-at once and release after two edges. Every other flop resets synchronously,
-because the kit's scan flops have no reset pin, and only control state is
-reset. Each side of both FIFOs, with its pointer synchronizers and
-``ring_out_valid``, is reset by either reset. A reset of one domain therefore
-flushes both FIFOs, and a word in flight is lost and never replayed. The
-partitions get the core reset as a synchronous ``rst_n`` from the spine. The
-behaviour of each reset is specified in the Llanberis-MPM interface, Resets.
+synchronized into both clocks, so the spine has four synchronizers. Every other
+flop resets synchronously, because the kit's scan flops have no reset pin, and
+only control state is reset. A synchronizer's first two flops clear as soon as
+its pin falls, at any phase of the clock. Their output would reach some of the
+flops behind it in that cycle and not others, for example the 64 data flops at
+``ring_out`` that the bypass select steers, or the pointer flops of a FIFO
+whose other side keeps running. Two plain flops of the same clock therefore
+follow each synchronizer, and only their output drives synchronous resets and
+the bypass select. A reset then holds its logic from the third or fourth edge
+after the pin falls, and releases it at the fifth or sixth edge after the pin
+rises.
 
-The minimum length of each reset is 14 ns. A reset pin may change at any phase
+Each side of both FIFOs, with its pointer synchronizers, is reset by either
+reset. A reset of one domain therefore flushes both FIFOs, and a word in flight
+is lost and never replayed. ``ring_out_valid`` is reset by the ring reset
+alone, so words keep passing round a core in reset. The bypass passes them as
+the five nodes would pass them untaken (Llanberis-MPM interface, The ring),
+so a word for the following block on the chip's ring still reaches its node
+there, and one for this block reaches none. The partitions get the core reset
+as a synchronous ``rst_n`` from the spine. The behaviour of each reset is
+specified in the Llanberis-MPM interface, Resets.
+
+The minimum length of each reset is 16 ns. A reset pin may change at any phase
 of either clock, and the FIFO flush sets the length:
 
-- The core side clears its pointers at its first edge, up to one core cycle.
-  The ring side then needs three edges, two to carry the zero through its
-  pointer synchronizer and one to act on it, up to three ring cycles. That is
-  0.64 + 12 = 12.64 ns.
-- The reverse order needs one ring cycle and three core cycles, 5.92 ns.
-- Three cycles of each clock, 12 + 1.92 = 13.92 ns, cover both, and we round
-  to 14 ns. The synchronizers' two-edge release adds margin beyond that.
+- The ring side clears its pointers by the fourth ring edge after the pin
+  falls, up to 16 ns. The core side then needs three core edges, two to carry
+  the zero through its pointer synchronizer and one for the bound on the
+  crossing, and it keeps its reset for more than three core cycles after the
+  pin rises. Four ring cycles, 16 ns, cover this order.
+- In the reverse order the core side clears by its fourth edge, 2.56 ns, and
+  the ring side sees the zero within three ring cycles, for which it keeps its
+  reset after the pin rises. That needs only 2.56 ns.
+- 16 ns are 25 core cycles, more than the 18 cycles a ring word spends between
+  the FIFOs, so no word still in the lanes passes a ring reset.
 
 Test
 ----
 
-Every flop is a mux-D scan flop except the eight flops of the reset
+Every flop is a mux-D scan flop except the eight clearing flops of the reset
 synchronizers. Chains hold at most 300 flops of one clock domain and never end
 on a synchronizer's first stage. They are stitched by location after the first
 global placement, and each partition's chains reach top ports directly.

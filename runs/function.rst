@@ -25,6 +25,43 @@ configuration lacked the rule SRAM model that the top's bench needs. The lane
 configuration now names it and the lane's design keeps only the modules it
 instantiates; the bench then passed at the lane level too (97 s).
 
+Review rows DR-13 to DR-16 added the ``bist_backpressure`` run, a flow-start
+section to ``carry``, a bypass section with a model of the next block's nodes
+to ``resets``, and a check in every run that each output changes only at an
+edge of its own clock. The sign-off allows twelve runs, so the sections went
+into existing runs. On the RTL before the fixes:
+
+=======================================  ============================================
+Case                                     Result before the fix
+=======================================  ============================================
+DR-13, output edge check in ``resets``   fails: ``ring_out_valid`` fell 0.71 ns after
+                                         a ring edge, at each ring reset that met a
+                                         leaving word
+DR-14, flow starts in ``carry``          passes, so the lane was left as it was
+DR-15, ``bist_backpressure``             fails: 1,502 records of beats taken before
+                                         the start never left; no hang, the top's
+                                         test ended 21,500 cycles and the lanes'
+                                         25,400 after ``match_ready`` rose
+DR-16, bypass in ``resets``              fails: words for the next block left with
+                                         their hop count unchanged
+=======================================  ============================================
+
+The reset paths of DR-13 were also traced on the elaborated RTL, from each
+synchronizer's clearing flops to the registers they reach through logic.
+Before the fix the core reset's reached 94 register groups, and each of the
+other three 11 to 13, in the FIFOs and at ``ring_out``. After it, each reaches
+only the first plain flop of its own synchronizer. No run repeats that trace.
+
+After the fixes the sign-off bench check passed at both levels: 12 of 12 runs
+at the top (16 items, 136 s) and 15 items at the lane (166 s). The mutant
+check at the top then caught 28 of 30 over all modules and 19 of 20 in control
+logic, one more proved equal, in 1,082 s. Its survivors were the filter and
+rule lookup mutants below and ``mpm_bist_march`` line 97. The resets run
+caught the reset synchronizer's second stage left without reset. The resets run
+holds each reset for the new 16 ns minimum; with 8 ns it fails on replayed and
+reordered ring words, while 12 ns passes, because the simulation resolves no
+synchronizer late and gives the crossing no delay.
+
 Surviving mutants
 -----------------
 

@@ -565,7 +565,23 @@ package mpm_model_pkg;
         end
         return {1'b0, op, hop, table_number, index, data};
       end
+      // ops 4 to 7, marked ones among them, pass every node
       return word;
+    endfunction
+
+    // The word that leaves a block whose core is in reset. An untaken write or read addressed
+    // beyond the block loses one hop for each of its nodes; one addressed to a node of the
+    // block leaves with bit 2 of its op set, which no node executes.
+    function logic [63:0] ring_bypass(input logic [63:0] word);
+      logic [3:0] hop;
+      hop = word[59:56];
+      if (word[63] || (word[62:60] != OP_WRITE && word[62:60] != OP_READ)) begin
+        return word;
+      end
+      if (hop >= NODES) begin
+        return {word[63:60], hop - 4'(NODES), word[55:0]};
+      end
+      return word | 64'h4000_0000_0000_0000;
     endfunction
 
     // Where a write leaves the ring, without acting on the model.

@@ -83,6 +83,7 @@ module mpm_model_tb;
 
   initial begin
     logic [63:0] word;
+    mpm_model next_block;
     model.model_power_up();
 
     // HASH
@@ -129,6 +130,10 @@ module mpm_model_tb;
     beat(0, 9, 1, "u");
     beat(0, 9, 0, "v");
     expect_records("two-byte literal across beats", '{lane_record(9, 0, 21)});
+    beat(0, 12, 1, "uvxq");
+    expect_records("two-byte literal at the start of a flow", '{lane_record(12, 1, 21), lane_record(12, 3, 20)});
+    beat(0, 13, 1, "xq");
+    expect_records("one-byte literal in byte 1 of a flow", '{lane_record(13, 1, 20)});
 
     // a flow never opened scans as fresh
     model.flow_open[0][10] = 0;
@@ -176,6 +181,28 @@ module mpm_model_tb;
     expect_equal("literal copy 0 untouched", 64'(model.literal[1][0][9][127:64]), 64'h0);
     word = model.model_ring(ring_word(OP_READ, 4'd1, TABLE_LITERAL, literal_index(4'b1100, 9, 1), 32'h0));
     expect_equal("literal read from copy 2", 64'(word[31:0]), 64'h2222_2222);
+
+    // BYPASS
+    // A block whose core is in reset passes words on as its five nodes would, untaken.
+    expect_equal("bypass beyond the block", model.ring_bypass(ring_word(OP_WRITE, 4'd7, TABLE_SETTING, 20'd3, 32'h1)),
+                 ring_word(OP_WRITE, 4'd2, TABLE_SETTING, 20'd3, 32'h1));
+    expect_equal("bypass of a write for a node of the block", model.ring_bypass(ring_word(OP_WRITE, 4'd2, TABLE_SETTING, 20'd3, 32'h1)),
+                 ring_word(3'd5, 4'd2, TABLE_SETTING, 20'd3, 32'h1));
+    expect_equal("bypass of a read for the top", model.ring_bypass(ring_word(OP_READ, 4'd4, TABLE_CONTROL, 20'd0, 32'h0)),
+                 ring_word(3'd6, 4'd4, TABLE_CONTROL, 20'd0, 32'h0));
+    expect_equal("bypass of a broadcast", model.ring_bypass(ring_word(OP_BROADCAST, 4'd2, TABLE_SETTING, 20'd3, 32'h1)),
+                 ring_word(OP_BROADCAST, 4'd2, TABLE_SETTING, 20'd3, 32'h1));
+    expect_equal("bypass of a taken word", model.ring_bypass(64'h9200_0000_0000_0001), 64'h9200_0000_0000_0001);
+
+    // the next block on the chip's ring executes only its own words
+    next_block = new();
+    next_block.model_power_up();
+    word = next_block.model_ring(model.ring_bypass(ring_word(OP_WRITE, 4'd2, TABLE_SETTING, 20'd3, 32'h0000_0777)));
+    expect_equal("marked word at the next block", word, ring_word(3'd5, 4'd2, TABLE_SETTING, 20'd3, 32'h0000_0777));
+    expect_equal("next block lane 2 after a marked word", 64'(next_block.hash_seed[2][3]), 64'h0);
+    word = next_block.model_ring(model.ring_bypass(ring_word(OP_WRITE, 4'd7, TABLE_SETTING, 20'd3, 32'h0000_0999)));
+    expect_equal("next block's own word", word, {1'b1, 3'd1, 4'd0, 4'd1, 20'd3, 32'h0000_0999});
+    expect_equal("next block lane 2 after its own word", 64'(next_block.hash_seed[2][3]), 64'h999);
 
     if (errors == 0) begin
       $display("MODEL PASS");

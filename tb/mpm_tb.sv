@@ -4,6 +4,9 @@ module mpm_tb;
   import mpm_model_pkg::*;
 
   mpm_model model = new();
+  // the nodes of the block that follows this one on the chip's ring
+  mpm_model next_block = new();
+  bit next_block_on;
 
   // PORTS
   logic clk;
@@ -50,7 +53,12 @@ module mpm_tb;
 
   // RUN SETTINGS
   localparam real RING_PERIOD_NS = 4.0;
-  localparam real RESET_NS = 14.0;
+  localparam real RESET_NS = 16.0;
+  // a reset holds each clock's logic from this rising edge after its pin falls, and a
+  // bypassed or dropped ring word is certain this many ring cycles after a pin changes
+  localparam int RESET_HOLD_EDGE = 4;
+  localparam real RESET_SETTLE_RING_CYCLES = 6.0;
+  localparam int READY_EARLIEST = 8;
   localparam int LATENCY_BOUND = 20;
   localparam int RING_AGE_LIMIT = 100;
 
@@ -121,6 +129,9 @@ module mpm_tb;
   // BIST tracking: the model takes the lane's BIST once the lane has been closed for a while
   bit bist_armed [LANES];
   int bist_closed_cycles [LANES];
+  // and the top's once every lane port has been closed for a while
+  bit top_bist_armed;
+  int top_bist_closed_cycles;
 
   // WINDOWS
   // Until a table change has come back round the ring, a beat or lane record may see the old
@@ -297,6 +308,7 @@ module mpm_tb;
       end
       track_bist(l);
     end
+    track_top_bist();
     for (int l = 0; l < LANES; l++) begin
       drive_lane(l);
     end
@@ -309,7 +321,7 @@ module mpm_tb;
     if ($isunknown(lane_ready) || $isunknown(match_valid)) begin
       fail($sformatf("unknown control output: lane_ready %b match_valid %b", lane_ready, match_valid));
     end
-    if (core_low_edges >= 2) begin
+    if (core_low_edges > RESET_HOLD_EDGE) begin
       if (lane_ready !== 4'b0000) begin
         fail($sformatf("lane_ready %b while rst_n is low (Resets)", lane_ready));
       end
@@ -323,9 +335,9 @@ module mpm_tb;
         window_seen[l].delete();
       end
     end
-    if (core_reset_seen && core_high_edges >= 1 && core_high_edges <= 4 && lane_ready !== 4'b0000) begin
-      fail($sformatf("lane_ready %b only %0d cycles after rst_n rose; the earliest is 4 (Resets)",
-                     lane_ready, core_high_edges));
+    if (core_reset_seen && core_high_edges >= 1 && core_high_edges <= READY_EARLIEST && lane_ready !== 4'b0000) begin
+      fail($sformatf("lane_ready %b only %0d cycles after rst_n rose; the earliest is %0d (Resets)",
+                     lane_ready, core_high_edges - 1, READY_EARLIEST));
     end
     if (core_low_edges == 0 && core_high_edges >= 2 && last_match_valid && !last_match_ready) begin
       if (match_valid !== 1'b1 || match_data !== last_match_data) begin
@@ -398,6 +410,10 @@ module mpm_tb;
       model.model_lane_bist(l);
       bist_armed[l] = 0;
     end
+    if (top_bist_armed && top_bist_closed_cycles >= 100) begin
+      model.model_top_bist();
+      top_bist_armed = 0;
+    end
     accepted[l]++;
     beats_total++;
     if (accepted[l] == 1) begin
@@ -445,6 +461,15 @@ module mpm_tb;
     end
     else if (lane_ready[l] === 1'b0) begin
       bist_closed_cycles[l]++;
+    end
+  endfunction
+
+  function automatic void track_top_bist();
+    if (!top_bist_armed) begin
+      top_bist_closed_cycles = 0;
+    end
+    else if (lane_ready === 4'b0000) begin
+      top_bist_closed_cycles++;
     end
   endfunction
 
@@ -643,7 +668,7 @@ module mpm_tb;
     else begin
       ring_low_edges = 0;
     end
-    if (judging && (ring_judging || ring_low_edges >= 2)) begin
+    if (judging && (ring_judging || ring_low_edges > RESET_HOLD_EDGE)) begin
       ring_judging = 1;
       check_ring_output();
     end
@@ -658,7 +683,7 @@ module mpm_tb;
     if ($isunknown(ring_out_valid)) begin
       fail("ring_out_valid unknown");
     end
-    if (ring_low_edges >= 2 && ring_out_valid !== 1'b0) begin
+    if (ring_low_edges > RESET_HOLD_EDGE && ring_out_valid !== 1'b0) begin
       fail("ring_out_valid high while ring_rst_n is low (Resets)");
     end
     if (ring_out_valid !== 1'b1) begin
@@ -677,6 +702,9 @@ module mpm_tb;
         end
         if (head.defer) begin
           window_done = 1;
+        end
+        if (next_block_on) begin
+          void'(next_block.model_ring(word));
         end
         void'(ring_expected.pop_front());
       end
@@ -726,11 +754,11 @@ module mpm_tb;
   endfunction
 
   // Fate of a word by the time it is sampled: 0 normal, 1 dropped, 2 passed round the core,
-  // 3 normal or lost, 4 normal, passed round the core or lost.
+  // 3 normal or lost, 4 normal, passed round the core or lost, 5 passed round the core or lost.
   function automatic int ring_fate(input longint sample_ps);
     longint settle_ps;
     int fate;
-    settle_ps = longint'(3.0 * RING_PERIOD_NS * 1000.0);
+    settle_ps = longint'(RESET_SETTLE_RING_CYCLES * RING_PERIOD_NS * 1000.0);
     fate = 0;
     foreach (reset_windows[i]) begin
       if (reset_windows[i].ring && sample_ps > longint'(reset_windows[i].assert_ps) &&
@@ -739,7 +767,7 @@ module mpm_tb;
       end
       if (reset_windows[i].core && sample_ps > longint'(reset_windows[i].assert_ps) &&
           sample_ps <= longint'(reset_windows[i].release_ps)) begin
-        fate = 2;
+        fate = sample_ps <= longint'(reset_windows[i].assert_ps) + settle_ps ? 5 : 2;
       end
       if (sample_ps > longint'(reset_windows[i].release_ps) &&
           sample_ps <= longint'(reset_windows[i].release_ps) + settle_ps && fate == 0) begin
@@ -777,18 +805,45 @@ module mpm_tb;
     entry.sample_ps = 64'(sample_ps);
     entry.sent = send.word;
     entry.may_lose = fate >= 3;
-    if (fate == 2) begin
-      entry.word = send.word;
+    if (fate == 2 || fate == 5) begin
+      entry.word = model.ring_bypass(send.word);
     end
     else begin
       entry.word = send.defer ? model.ring_route(send.word) : model.model_ring(send.word);
     end
     if (fate == 4) begin
-      entry.alternative = send.word;
+      entry.alternative = model.ring_bypass(send.word);
       entry.has_alternative = 1;
     end
     ring_expected.push_back(entry);
   endfunction
+
+  // OUTPUT EDGES
+  // Every output is a register of its own clock, so it may change only at a rising edge of that
+  // clock. A reset that reached one between edges, as an asynchronously cleared flop would, reaches
+  // the flops of the domain that keeps running behind it too.
+  realtime core_edge_time;
+  realtime ring_edge_time;
+
+  always @(posedge clk) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edge_time = $realtime;
+  end
+
+  always @(lane_ready or match_valid or match_data) begin
+    if (judging && $realtime != core_edge_time) begin
+      fail($sformatf("a core-clock output changed %0.3f ns after the last clk edge (Block ports)", $realtime - core_edge_time));
+    end
+  end
+
+  always @(ring_out_valid or ring_out_data) begin
+    if (judging && $realtime != ring_edge_time) begin
+      fail($sformatf("a ring output changed %0.3f ns after the last ring_clk edge (Block ports)", $realtime - ring_edge_time));
+    end
+  end
 
   // RING ACCESS
   task automatic ring_send(input logic [63:0] word);
@@ -921,7 +976,7 @@ module mpm_tb;
     foreach (ring_expected[i]) begin
       ring_expected[i].may_lose = 1;
       if (core && !ring_expected[i].has_alternative) begin
-        ring_expected[i].alternative = ring_expected[i].sent;
+        ring_expected[i].alternative = model.ring_bypass(ring_expected[i].sent);
         ring_expected[i].has_alternative = 1;
       end
     end
@@ -932,6 +987,7 @@ module mpm_tb;
       for (int l = 0; l < LANES; l++) begin
         bist_armed[l] = 0;
       end
+      top_bist_armed = 0;
     end
     if (ring) begin
       ring_rst_n = 0;
@@ -943,6 +999,12 @@ module mpm_tb;
     if (ring) begin
       ring_rst_n = 1;
     end
+    wait_reset_settle();
+  endtask
+
+  // The ring side leaves its reset, and ends the bypass, some ring cycles after the core side.
+  task automatic wait_reset_settle();
+    #(RESET_SETTLE_RING_CYCLES * RING_PERIOD_NS);
   endtask
 
   task automatic start_run();
@@ -958,7 +1020,8 @@ module mpm_tb;
     rst_n = 1;
     ring_rst_n = 1;
     core_reset_seen = 1;
-    wait_cycles(6);
+    wait_reset_settle();
+    ring_judging = 1;
     wait_lanes_ready();
   endtask
 
@@ -1309,6 +1372,7 @@ module mpm_tb;
       "backpressure": cycle_limit = 40000;
       "resets": cycle_limit = 45000;
       "bist": cycle_limit = 60000;
+      "bist_backpressure": cycle_limit = 70000;
       default: cycle_limit = 30000;
     endcase
     $display("test %s, seed %0d, clk %0.3f ns, ring phase %0.3f ns", test_name, run_seed, period_ns, ring_phase_ns);
@@ -1323,6 +1387,7 @@ module mpm_tb;
       "ring": test_ring();
       "resets": test_resets();
       "bist": test_bist();
+      "bist_backpressure": test_bist_backpressure();
       "random": test_random();
       default: fail($sformatf("no test named %s", test_name));
     endcase
@@ -1548,6 +1613,8 @@ module mpm_tb;
       end
     end
     drain(4);
+
+    test_flow_starts();
   endtask
 
   // STALL TABLE
@@ -2178,7 +2245,8 @@ module mpm_tb;
         for (int i = 0; i < 24; i++) begin
           scratch_word();
         end
-        wait_cycles(model.random_range(25, 40));
+        // odd phases wait until the first words leave ring_out, even ones strike them on the way in
+        wait_cycles(phase % 2 ? model.random_range(70, 90) : model.random_range(25, 40));
         @(posedge ring_clk);
         offset = 0.05 + phase * period_ns + 0.02 * model.random_below(10);
         #(offset);
@@ -2220,6 +2288,9 @@ module mpm_tb;
     set_sources(SOURCE_STREAM, 0);
     wait_cycles(150);
     stop_sources();
+    drain(4);
+
+    test_bypass();
   endtask
 
   function automatic bucket_set_t model_mask(input int lane, input int index);
@@ -2352,6 +2423,9 @@ module mpm_tb;
       scratch_certain[i] = data[i];
     end
     scratch_possible.delete();
+    // A word 0 held since an earlier round may still meet a word 1 whose own word 0 a later
+    // reset drops, so the held word is set to a certain value before the next round.
+    ring_send(ring_word(OP_WRITE, 4'd4, TABLE_RULE, rule_index(0, 7, 255, 0), scratch_certain[LANES]));
   endtask
 
   // BIST
@@ -2496,6 +2570,277 @@ module mpm_tb;
     set_sources(SOURCE_STREAM, 0);
     wait_cycles(150);
     stop_sources();
+  endtask
+
+  // FLOW STARTS
+  // One- and two-byte literals in the first bytes of a flow, where the bytes ahead of them are
+  // missing. Every rule has slot 0 alone, so each literal found gives one record.
+  localparam logic [7:0] START_ONE = 8'h7f;
+  localparam logic [7:0] START_TWO_FIRST = 8'h61;
+  localparam logic [7:0] START_TWO_LAST = 8'h62;
+
+  int start_planted;
+
+  task automatic start_beat(input int lane, input int flow, input bit sop, input int records,
+                            input logic [7:0] head [$], input int length);
+    logic [7:0] bytes [$];
+    bytes = head;
+    while (bytes.size() < length) begin
+      bytes.push_back(quiet_byte(lane));
+    end
+    beat_queue[lane].push_back(make_beat(flow, model.random_below(4), sop, length % 32, bytes));
+    start_planted += records;
+  endtask
+
+  task automatic start_check(input string what, input longint records_before);
+    if (records_out - records_before != start_planted) begin
+      fail($sformatf("%s: %0d records for %0d literals planted at flow starts (Matching)", what,
+                     records_out - records_before, start_planted));
+    end
+    start_planted = 0;
+  endtask
+
+  task automatic test_flow_starts();
+    logic [7:0] one [$];
+    logic [7:0] two [$];
+    bit done;
+    longint records_before;
+    int flow;
+
+    done = 0;
+    for (int attempt = 0; attempt < 20 && !done; attempt++) begin
+      model.compile_clear();
+      for (int b = 0; b < BUCKETS; b++) begin
+        model.plan_length[b] = b < 2 ? 1 : b < 4 ? 2 : 3;
+      end
+      model.compile_add({88'd0, START_ONE}, 1, 8'd1);
+      model.compile_add({80'd0, START_TWO_FIRST, START_TWO_LAST}, 2, 8'd2);
+      done = model.compile_tables();
+    end
+    load_lane_tables(0);
+    load_rules(8'h0f, 0);
+    set_tables_valid(1, 1);
+    ring_flush();
+    one = '{START_ONE};
+    two = '{START_TWO_FIRST, START_TWO_LAST};
+
+    // sop beats, long and short, with the literals in their first bytes
+    records_before = records_out;
+    start_planted = 0;
+    for (int l = 0; l < LANES; l++) begin
+      flow = 20 + 8 * l;
+      start_beat(l, flow, 1, 1, one, 32);
+      start_beat(l, flow + 1, 1, 1, '{quiet_byte(l), START_ONE}, 32);
+      start_beat(l, flow + 2, 1, 1, two, 32);
+      start_beat(l, flow + 3, 1, 1, one, 1);
+      start_beat(l, flow + 4, 1, 1, two, 2);
+      start_beat(l, flow + 5, 1, 2, '{START_ONE, START_ONE}, 2);
+      // the last byte of the two-byte literal alone at the start matches nothing
+      start_beat(l, flow + 6, 1, 1, '{START_TWO_LAST, START_TWO_FIRST, START_TWO_LAST}, 3);
+      // a reused flow: the byte ahead belongs to the old flow
+      start_beat(l, flow + 7, 1, 0, '{START_TWO_FIRST}, 1);
+      start_beat(l, flow + 7, 1, 0, '{START_TWO_LAST}, 5);
+      // a continued flow: the byte ahead is carried
+      start_beat(l, flow + 6, 0, 0, '{START_TWO_FIRST}, 1);
+      start_beat(l, flow + 6, 0, 2, '{START_TWO_LAST, START_ONE}, 9);
+    end
+    drain(4);
+    start_check("sop beats", records_before);
+
+    // flows never opened since a core reset start afresh without sop
+    apply_reset(1, 0, RESET_NS);
+    wait_cycles(6);
+    wait_lanes_ready();
+    load_lane_tables(0);
+    load_rules(8'h0f, 0);
+    set_tables_valid(1, 1);
+    ring_flush();
+    records_before = records_out;
+    for (int l = 0; l < LANES; l++) begin
+      flow = 90 + 8 * l;
+      start_beat(l, flow, 0, 1, one, 32);
+      start_beat(l, flow + 1, 0, 1, two, 2);
+      start_beat(l, flow + 2, 0, 0, '{START_TWO_LAST}, 4);
+      start_beat(l, flow + 3, 0, 1, '{quiet_byte(l), START_ONE}, 2);
+    end
+    drain(4);
+    start_check("first beats after a reset", records_before);
+  endtask
+
+  // BYPASS
+  // While the core is in reset, ring words pass round it to the next block on the chip's ring,
+  // whose nodes the second model stands for. A word for a node of this block must reach no node
+  // there, and a word for a node of the next block must reach that node.
+  localparam real BYPASS_NS = 700.0;
+
+  task automatic test_bypass();
+    logic [31:0] value_this [NODES];
+    logic [31:0] value_next [NODES];
+    logic [31:0] seen;
+
+    next_block.model_power_up();
+    next_block_on = 1;
+    fork
+      apply_reset(1, 0, BYPASS_NS);
+      begin
+        #(RESET_SETTLE_RING_CYCLES * RING_PERIOD_NS + 10.0);
+        for (int n = 0; n < NODES; n++) begin
+          value_this[n] = {6'd0, 2'(model.random32()), 24'(model.random32())};
+          value_next[n] = {6'd0, 2'(model.random32()), 24'(model.random32())};
+          if (n < LANES) begin
+            ring_send(ring_word(OP_WRITE, 4'(NODES + n), TABLE_SETTING, 20'd15, value_next[n]));
+            ring_send(ring_word(OP_WRITE, 4'(n), TABLE_SETTING, 20'd15, value_this[n]));
+          end
+          else begin
+            ring_send(ring_word(OP_WRITE, 4'(NODES + n), TABLE_CONTROL, 20'd0, 32'd1));
+            ring_send(ring_word(OP_WRITE, 4'(n), TABLE_CONTROL, 20'd0, 32'd0));
+          end
+        end
+        // every hop of every operation, taken words and the operations no node executes
+        for (int hop = 0; hop < 16; hop++) begin
+          ring_send(ring_word(OP_READ, 4'(hop), TABLE_SETTING, 20'd14, model.random32()));
+          ring_send(ring_word(OP_WRITE, 4'(hop), 4'(model.random_range(5, 15)), 20'(model.random32()), model.random32()));
+          ring_send(ring_word(OP_BROADCAST, 4'(hop), TABLE_SETTING, 20'd14, model.random32()));
+          ring_send(ring_word(OP_NONE, 4'(hop), 4'(model.random32()), 20'(model.random32()), model.random32()));
+          ring_send(ring_word(OP_WRITE, 4'(hop), TABLE_SETTING, 20'd15, model.random32()) | 64'h8000_0000_0000_0000);
+          ring_send(ring_word(3'(model.random_range(4, 7)), 4'(hop), TABLE_SETTING, 20'd15, model.random32()));
+        end
+        ring_flush();
+      end
+    join
+    next_block_on = 0;
+    if (ring_queue.size() > 0) begin
+      fail("the bypass words were not all sent while the core was in reset");
+    end
+    for (int l = 0; l < LANES; l++) begin
+      seen = {6'd0, next_block.hash_length[l][15], next_block.hash_seed[l][15]};
+      if (seen !== value_next[l]) begin
+        fail($sformatf("next block lane %0d holds setting %h; this block's word held %h and the next block's %h (The ring)",
+                       l, seen, value_this[l], value_next[l]));
+      end
+    end
+    if (next_block.top_tables_valid !== 1'b1) begin
+      fail("the next block's top executed a word for this block's top, or missed its own (The ring)");
+    end
+
+    // this block executed none of them
+    wait_cycles(6);
+    wait_lanes_ready();
+    for (int l = 0; l < LANES; l++) begin
+      ring_check_read(l, TABLE_SETTING, 20'd15);
+    end
+    ring_check_read(TOP_NODE, TABLE_CONTROL, 20'd0);
+    ring_flush();
+  endtask
+
+  // BIST UNDER BACKPRESSURE
+  // Both levels start BIST while match_ready has been low long enough that every queue is full
+  // and every pick stands with beats behind it. Every record of a beat taken before the start
+  // must still leave with the rules in force then, and both tests must end once match_ready rises.
+  localparam int BIST_END_LIMIT = 45000;
+
+  task automatic test_bist_backpressure();
+    int tag_lanes;
+    int tag_top;
+    logic [31:0] data;
+    longint released;
+    bit done [NODES];
+    bit all_done;
+    int lost;
+
+    compile_stall_table();
+    load_lane_tables(1);
+    load_rules(8'h0f, 30);
+    set_tables_valid(1, 1);
+    ring_flush();
+
+    for (int l = 0; l < LANES; l++) begin
+      for (int b = 0; b < 16; b++) begin
+        beat_queue[l].push_back(dense_beat(model.random_below(FLOWS)));
+      end
+    end
+    ready_mode = READY_LOW;
+    wait_cycles(800);
+    for (int l = 0; l < LANES; l++) begin
+      if (beat_queue[l].size() == 0 || lane_ready[l] !== 1'b0) begin
+        fail($sformatf("lane %0d is not held by backpressure before the BIST start", l));
+      end
+    end
+
+    tag_lanes = ring_send_capture(ring_word(OP_BROADCAST, 4'd0, TABLE_CONTROL, 20'd1, 32'd1));
+    tag_top = ring_send_capture(ring_word(OP_WRITE, 4'(TOP_NODE), TABLE_CONTROL, 20'd1, 32'd1));
+    ring_wait_result(tag_lanes, data);
+    ring_wait_result(tag_top, data);
+    for (int l = 0; l < LANES; l++) begin
+      bist_armed[l] = 1;
+    end
+    top_bist_armed = 1;
+    wait_cycles(300);
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    released = cycle;
+    all_done = 0;
+    while (!all_done) begin
+      wait_cycles(1000);
+      all_done = 1;
+      for (int n = 0; n < NODES; n++) begin
+        if (!done[n]) begin
+          ring_read(n, TABLE_CONTROL, 20'd1, data);
+          done[n] = data[1] && !data[0];
+          if (done[n] && data !== BIST_DONE) begin
+            fail($sformatf("node %0d BIST status %h, expected done without fail (Memory BIST)", n, data));
+          end
+          if (done[n]) begin
+            $display("node %0d BIST done %0d cycles after match_ready rose", n, cycle - released);
+          end
+        end
+        all_done &= done[n];
+      end
+      if (!all_done && cycle - released > BIST_END_LIMIT) begin
+        fail($sformatf("BIST not done %0d cycles after match_ready rose: lanes %b%b%b%b, top %b (Memory BIST)",
+                       cycle - released, done[3], done[2], done[1], done[0], done[4]));
+        all_done = 1;
+      end
+    end
+
+    // every record of the beats taken before the start has left by now
+    lost = 0;
+    for (int l = 0; l < LANES; l++) begin
+      lost += expected[l].size();
+    end
+    if (lost > 0) begin
+      fail($sformatf("%0d records of beats taken before the BIST start never left (Memory BIST)", lost));
+      for (int l = 0; l < LANES; l++) begin
+        expected[l].delete();
+      end
+    end
+
+    // the held beats go in now, against cleared tables
+    drain(4);
+    for (int l = 0; l < LANES; l++) begin
+      if (bist_armed[l]) begin
+        model.model_lane_bist(l);
+        bist_armed[l] = 0;
+      end
+    end
+    if (top_bist_armed) begin
+      model.model_top_bist();
+      top_bist_armed = 0;
+    end
+    for (int n = 0; n < NODES; n++) begin
+      ring_check_read(n, TABLE_CONTROL, 20'd0);
+    end
+    load_lane_tables(0);
+    load_rules(8'h0f, 30);
+    set_tables_valid(1, 1);
+    ring_flush();
+    for (int l = 0; l < LANES; l++) begin
+      for (int b = 0; b < 6; b++) begin
+        beat_queue[l].push_back(dense_beat(model.random_below(FLOWS)));
+      end
+    end
+    ready_mode = READY_HIGH;
   endtask
 
   // RANDOM

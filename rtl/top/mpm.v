@@ -119,6 +119,7 @@ module mpm #(
   wire [15:0]   part_match_valid;
   wire [367:0]  part_match_data;
   wire [3:0]    part_room;
+  wire          close_lanes;
 
   genvar i;
   generate
@@ -126,6 +127,7 @@ module mpm #(
       mpm_lane_port u_port (
         .clk        (clk),
         .rst_n      (core_reset_n),
+        .close      (close_lanes),
         .port_valid (lane_valid[i]),
         .port_ready (lane_ready[i]),
         .port_data  (lane_data[256*i +: 256]),
@@ -250,6 +252,7 @@ module mpm #(
 
   wire        tables_valid;
   wire        bist_busy;
+  wire        bist_mode;
   wire        pick_valid;
   wire [1:0]  pick_lane;
   wire [22:0] pick_record;
@@ -261,7 +264,7 @@ module mpm #(
     .queue_valid  (queue_valid),
     .queue_data   (queue_data),
     .queue_pop    (queue_pop),
-    .hold         (bist_busy),
+    .hold         (bist_mode),
     .tables_valid (tables_valid),
     .pick_valid   (pick_valid),
     .pick_lane    (pick_lane),
@@ -278,7 +281,6 @@ module mpm #(
   wire [38:0] rule_write_data;
   wire [38:0] rule_read_data0;
   wire [38:0] rule_read_data1;
-  wire        bist_mode;
   wire        bist_enable;
   wire        bist_write;
   wire [10:0] bist_address;
@@ -360,6 +362,7 @@ module mpm #(
     .tables_valid    (tables_valid),
     .bist_start      (bist_start),
     .bist_busy       (bist_busy),
+    .bist_mode       (bist_mode),
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),
     .bist_clear      (bist_clear),
@@ -376,7 +379,9 @@ module mpm #(
     .clk             (clk),
     .rst_n           (core_reset_n),
     .start           (bist_start),
-    .lookup_idle     (lookup_idle & !pick_valid),
+    .room            (part_room),
+    .merge_empty     (!(|queue_valid) & !pick_valid & lookup_idle),
+    .close_lanes     (close_lanes),
     .busy            (bist_busy),
     .done            (bist_done),
     .fail            (bist_fail),

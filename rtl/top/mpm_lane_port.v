@@ -2,6 +2,7 @@
 module mpm_lane_port (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         close,        // memory test keeps the lane closed
   input  wire         port_valid,
   output wire         port_ready,
   input  wire [255:0] port_data,
@@ -31,7 +32,7 @@ module mpm_lane_port (
       ready_reg <= 1'b0;
       valid_reg <= 1'b0;
     end else begin
-      ready_reg <= lane_ready;
+      ready_reg <= lane_ready & !close;
       valid_reg <= port_valid & ready_reg;
     end
   end

@@ -18,7 +18,8 @@ module mpm_ring_top (
 );
 
   // Each side of both FIFOs stops while either domain is in reset, so a
-  // reset of one domain flushes both and no word is read twice.
+  // reset of one domain flushes both and no word is read twice. Every reset
+  // here changes at an edge of the clock that takes it, the bypass select too.
   wire ring_side_reset_n = ring_reset_n & core_reset_ring_n;
   wire core_side_reset_n = core_reset_n & ring_reset_core_n;
   wire bypass            = !core_reset_ring_n;
@@ -61,7 +62,11 @@ module mpm_ring_top (
   );
 
   // The ring side drains one word a ring cycle and sees a write up to three
-  // ring cycles late, so this side holds up to five words.
+  // ring cycles late, so this side holds up to five words. Its core side
+  // clears its pointer within four core cycles of a reset pin falling, and the
+  // ring side can see that one edge before its own reset holds. The stale
+  // word it may then read reaches the output register in the cycle that the
+  // same reset clears it or turns it to the bypass.
   mpm_ring_fifo #(
     .ADDRESS_WIDTH (3),
     .WIDTH         (64)
@@ -77,6 +82,21 @@ module mpm_ring_top (
     .scan_en       (scan_en)
   );
 
+  // BYPASS
+  // A word that passes round the core leaves as the five nodes would pass
+  // it if none executed it. A write or read for one of them is marked by
+  // bit 2 of its op instead, so that no node further on executes it.
+  localparam [3:0] NODES = 4'd5;
+
+  wire        in_taken     = in_data[63];
+  wire [2:0]  in_op        = in_data[62:60];
+  wire [3:0]  in_hop       = in_data[59:56];
+  wire        in_addressed = !in_taken & ((in_op == 3'd1) | (in_op == 3'd2));
+  wire        in_beyond    = (in_hop >= NODES);
+  wire [3:0]  bypass_hop   = (in_addressed & in_beyond) ? in_hop - NODES : in_hop;
+  wire        bypass_mark  = in_addressed & !in_beyond;
+  wire [63:0] bypass_data  = {in_taken, in_op[2] | bypass_mark, in_op[1:0], bypass_hop, in_data[55:0]};
+
   // RING OUTPUT
 
   reg        out_valid;
@@ -91,12 +111,10 @@ module mpm_ring_top (
   end
 
   always @(posedge ring_clk) begin
-    out_data <= bypass ? in_data : egress_data;
+    out_data <= bypass ? bypass_data : egress_data;
   end
 
-  // The register is cleared only at a ring edge, so the synchronized reset
-  // also masks it in the time before that edge.
-  assign ring_out_valid = out_valid & ring_reset_n;
+  assign ring_out_valid = out_valid;
   assign ring_out_data  = out_data;
 
 endmodule

@@ -3,7 +3,9 @@ module mpm_top_bist (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        start,
-  input  wire        lookup_idle,
+  input  wire [3:0]  room,           // each lane queue's room signal
+  input  wire        merge_empty,    // no record queued, picked or in the lookup
+  output wire        close_lanes,
   output wire        busy,
   output wire        done,
   output wire [1:0]  fail,
@@ -17,34 +19,50 @@ module mpm_top_bist (
   input  wire [38:0] read_data1
 );
 
-  reg waiting;
-  reg done_reg;
+  // A start closes every lane at the block ports and lets the merge run on,
+  // so that each record of a beat already taken is looked up before the
+  // march. A lane holds at most ten beats of at most 128 pick cycles, and a
+  // ring access to its literal copies costs it at most one pick cycle in
+  // five, so 2,048 cycles in a row with room in every queue leave no beat in
+  // any lane. The march begins once the queues and the lookup are empty too.
+  reg        draining;
+  reg [11:0] drain_count;
+  reg        done_reg;
 
   wire march_busy;
   wire march_done;
   wire march_read;
   wire march_write;
 
-  // A start holds the merge at once, and the march begins when no lookup is
-  // left that still needs a read.
-  wire accept = start & !busy;
-  wire launch = waiting & lookup_idle;
+  wire accept  = start & !busy;
+  wire drained = drain_count[11];
+  wire launch  = draining & drained & merge_empty;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      waiting  <= 1'b0;
+      draining <= 1'b0;
       done_reg <= 1'b0;
     end else begin
       if (accept) begin
-        waiting <= 1'b1;
+        draining <= 1'b1;
       end else if (launch) begin
-        waiting <= 1'b0;
+        draining <= 1'b0;
       end
       if (accept) begin
         done_reg <= 1'b0;
       end else if (march_done) begin
         done_reg <= 1'b1;
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      drain_count <= 12'd0;
+    end else if (!draining | !(&room)) begin
+      drain_count <= 12'd0;
+    end else if (!drained) begin
+      drain_count <= drain_count + 12'd1;
     end
   end
 
@@ -66,7 +84,8 @@ module mpm_top_bist (
     .read_data    ({read_data1, read_data0})
   );
 
-  assign busy         = waiting | march_busy;
+  assign busy         = draining | march_busy;
+  assign close_lanes  = busy;
   assign done         = done_reg;
   assign clear_tables = march_done;
   assign bist_mode    = march_busy;

@@ -9,6 +9,7 @@ module mpm_top_ring (
   output wire        tables_valid,
   output wire        bist_start,
   input  wire        bist_busy,
+  input  wire        bist_mode,
   input  wire        bist_done,
   input  wire [1:0]  bist_fail,
   input  wire        bist_clear,
@@ -70,8 +71,8 @@ module mpm_top_ring (
 
   // RULE TABLE PORT
 
-  // Word 0 of an entry waits here for word 1, which writes both. While BIST
-  // runs, a ring access to the table is taken and does nothing.
+  // Word 0 of an entry waits here for word 1, which writes both. While the
+  // march runs, a ring access to the table is taken and does nothing.
   reg [31:0] held_word;
 
   always @(posedge clk) begin
@@ -80,7 +81,7 @@ module mpm_top_ring (
     end
   end
 
-  assign rule_enable     = rule_port1 & !bist_busy;
+  assign rule_enable     = rule_port1 & !bist_mode;
   assign rule_write      = !read1;
   assign rule_slot       = word1[44];
   assign rule_address    = word1[43:33];
