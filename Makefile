@@ -4,25 +4,65 @@ SHELL := /bin/bash
 BUILD ?= build
 
 .DEFAULT_GOAL := all
-.PHONY: all ci ci-function ci-layout ci-early ci-floorplan ci-floorplan-bad-case clean
+.PHONY: all layout signoff ci ci-function ci-layout ci-route ci-route-bad-case ci-checks ci-bad-cases ci-early \
+    ci-floorplan ci-floorplan-bad-case clean
 
 include tools/check.mk
 include tools/flow.mk
 include tools/sim.mk
+include tools/verify.mk
+include scripts/checks.mk
 
-all: place-lane place-top
+all: layout
 
 # FUNCTION
-# The bench at both levels, with mutants. The lane is tested where it stands in the top's bench.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# The bench at both levels, with coverage and mutants. The lane is tested where it stands in the top's bench.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-function:
 	signoff run signoff/mpm.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function/mpm
 	signoff run signoff/mpm_lane.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function/mpm_lane
 
 # LAYOUT
-# Both levels at full size as far as the flow goes today: the lane's views are written from its placed database.
-ci-layout: place-lane abstract-lane place-top
+# Both levels at full size to GDS: the lane with its hand-off views first, then the top on those views.
+layout:
+	$(MAKE) --no-print-directory views-lane
+	$(MAKE) --no-print-directory final-top
+
+ci-layout: layout
+
+# Each routed level has a clean route and no negative final slack, or its miss stands in signoff/pending.
+ci-route:
+	python3 scripts/check_route.py mpm_lane $(BUILD)/mpm_lane/reports/asap7/mpm_lane/base \
+	    $(BUILD)/mpm_lane/logs/asap7/mpm_lane/base signoff/pending
+	python3 scripts/check_route.py mpm $(BUILD)/mpm/reports/asap7/mpm/base $(BUILD)/mpm/logs/asap7/mpm/base \
+	    signoff/pending
+
+# The check must find misses (exit 1, not 2) in a level with router violations and negative slack.
+ci-route-bad-case:
+	python3 scripts/check_route.py bad tests/cases/route_bad tests/cases/route_bad signoff/pending; test $$? -eq 1
+
+# OWN CHECKS
+# What sign-off does not judge level by level, on the routed design, and each check's bad case, which must miss.
+NETLIST_CHECKS = scan-shift-lane scan-shift-top reset-x reset-x-lane reset-x-top eqcheck-lane eqcheck-top
+
+ci-checks: check-slvt ci-route $(NETLIST_CHECKS)
+
+ci-bad-cases: check-slvt-bad-case check-ir-sum-bad-case check-flat-timing-bad-case ci-route-bad-case \
+    ci-floorplan-bad-case scan-shift-bad-case reset-x-bad-case eqcheck-bad-case
+
+# SIGN-OFF
+# Both levels rebuilt to GDS, a whole sign-off run of each, the lane first, and the checks across both levels.
+# Every step runs, and the target fails if any failed.
+signoff:
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory views-top
+	status=0; \
+	signoff run signoff/mpm_lane.toml || status=1; \
+	signoff run signoff/mpm.toml || status=1; \
+	$(MAKE) --no-print-directory -k check-slvt check-ir-sum check-flat-timing ci-floorplan ci-route $(NETLIST_CHECKS) \
+	    || status=1; \
+	exit $$status
 
 # EARLY SIGN-OFF
 # Constraints and taps of each placed design, in every mode and corner.

@@ -65,12 +65,12 @@ repair_timing_helper
 # OUTPUT PORT BUFFERS
 # The chain stitch hands a scan output its last flop's net, which also feeds logic, and repairs may take away a port
 # buffer. Each output port that shares its net with logic, or is driven by anything but a buffer, gets a buffer of its
-# own, which later repairs must keep.
+# own, which later repairs must keep. Nets that the floorplan holds as they are keep their ports as they are.
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set count 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
         continue
     }
     set driver [$net getFirstOutput]
