@@ -47,7 +47,7 @@ if {!$shift} {
     # The clocks are asynchronous, so no hold check applies from ring to core.
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     # The asynchronous resets reach their synchronizers within one core period. The bound ends at registers, since
-    # the test-mode bypass behind them also reaches ring_out_valid, which case analysis can't cut once it is merged.
+    # in test mode the bypass takes them on to the registers behind the synchronizers.
     set_max_delay 640 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
     # The asynchronous resets have no hold check.
     set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -14,8 +14,8 @@ What the block needs
   no phase relation between them. Both run at 100 MHz in scan shift.
 - ``rst_n`` and ``ring_rst_n``, active low and asynchronous. Either may be
   asserted alone or with the other, in any order and at any phase of either
-  clock, and each must stay low for at least 14 ns. ``lane_ready`` rises at
-  the earliest 4 cycles after ``rst_n`` rises.
+  clock, and each must stay low for at least 16 ns. ``lane_ready`` rises at
+  the earliest 8 cycles after ``rst_n`` rises.
 - ``test_mode`` and ``scan_en`` held low in functional use and high in scan
   shift. They are static, and the block's constraints hold them by case
   analysis in each mode.
@@ -102,7 +102,7 @@ word leaves ``ring_out_*`` once and in order unless a reset drops it. A read's
 answer leaves in its own word with ``taken`` set. The sequence below uses the
 ops, tables and registers of the Llanberis-MPM interface, The ring.
 
-#. Hold both resets low for at least 14 ns and release them. Masks, settings
+#. Hold both resets low for at least 16 ns and release them. Masks, settings
    and tables valid are then 0 in every node, and SRAM contents are unknown.
 #. Optionally run BIST. Write 1 to control register 1 of every lane (op 3)
    and of the top (op 1, hop 4), and read register 1 until ``done`` is set.

@@ -15,29 +15,29 @@ All functional ports but the resets are synchronous. Lane ``i`` uses bit ``i``
 of ``lane_valid`` and ``lane_ready``, ``lane_data[256i+255:256i]`` and
 ``lane_side[16i+15:16i]``.
 
-================  ====  =====  ==========  =============================================
-Port              Dir   Width  Clock       Use
-================  ====  =====  ==========  =============================================
-``clk``           in    1                  core clock, 1.5625 GHz
-``ring_clk``      in    1                  ring clock, 250 MHz, asynchronous to ``clk``
-``rst_n``         in    1      async       core reset, active low
-``ring_rst_n``    in    1      async       ring reset, active low
-``lane_valid``    in    4      ``clk``     beat offered, one bit a lane
-``lane_ready``    out   4      ``clk``     beat accepted when high with ``lane_valid``
-``lane_data``     in    1024   ``clk``     beat payload, 32 bytes a lane
-``lane_side``     in    64     ``clk``     beat sideband, 16 bits a lane
-``match_valid``   out   1      ``clk``     match record offered
-``match_ready``   in    1      ``clk``     match record taken when high with ``match_valid``
-``match_data``    out   64     ``clk``     match record
-``ring_in_valid`` in    1      ``ring_clk`` ring word present
-``ring_in_data``  in    64     ``ring_clk`` ring word
-``ring_out_valid`` out  1      ``ring_clk`` ring word present
-``ring_out_data`` out   64     ``ring_clk`` ring word
-``test_mode``     in    1      static      low in functional use
-``scan_en``       in    1      static      scan shift enable, low in functional use
-``scan_in``       in    S      shift       one bit a scan chain
-``scan_out``      out   S      shift       one bit a scan chain
-================  ====  =====  ==========  =============================================
+==================  ====  =====  ============  =================================================
+Port                Dir   Width  Clock         Use
+==================  ====  =====  ============  =================================================
+``clk``             in    1                    core clock, 1.5625 GHz
+``ring_clk``        in    1                    ring clock, 250 MHz, asynchronous to ``clk``
+``rst_n``           in    1      async         core reset, active low
+``ring_rst_n``      in    1      async         ring reset, active low
+``lane_valid``      in    4      ``clk``       beat offered, one bit a lane
+``lane_ready``      out   4      ``clk``       beat accepted when high with ``lane_valid``
+``lane_data``       in    1024   ``clk``       beat payload, 32 bytes a lane
+``lane_side``       in    64     ``clk``       beat sideband, 16 bits a lane
+``match_valid``     out   1      ``clk``       match record offered
+``match_ready``     in    1      ``clk``       match record taken when high with ``match_valid``
+``match_data``      out   64     ``clk``       match record
+``ring_in_valid``   in    1      ``ring_clk``  ring word present
+``ring_in_data``    in    64     ``ring_clk``  ring word
+``ring_out_valid``  out   1      ``ring_clk``  ring word present
+``ring_out_data``   out   64     ``ring_clk``  ring word
+``test_mode``       in    1      static        low in functional use
+``scan_en``         in    1      static        scan shift enable, low in functional use
+``scan_in``         in    S      shift         one bit a scan chain
+``scan_out``        out   S      shift         one bit a scan chain
+==================  ====  =====  ============  =================================================
 
 ``S`` is four times the lane's chain count plus the top's own (see Test).
 
@@ -188,17 +188,17 @@ arrive, and the top keeps room for all of them (see Match queues).
 Match record
 ------------
 
-===========  ======  =============================================
-Field        Bits    Meaning
-===========  ======  =============================================
-``lane``     63:62   lane number
-``flow``     61:55   flow number
-``position`` 54:50   byte position of the literal's last byte
-``id``       49:42   literal ID
-``group``    41:39   rule group
-``slot``     38      rule slot, 0 or 1
-``rule``     37:0    rule entry bits 37:0
-===========  ======  =============================================
+============  ======  =============================================
+Field         Bits    Meaning
+============  ======  =============================================
+``lane``      63:62   lane number
+``flow``      61:55   flow number
+``position``  54:50   byte position of the literal's last byte
+``id``        49:42   literal ID
+``group``     41:39   rule group
+``slot``      38      rule slot, 0 or 1
+``rule``      37:0    rule entry bits 37:0
+============  ======  =============================================
 
 The top maps each lane record through both rule slots at index
 ``{group, id}``. A record is emitted for slot 0 if that entry's valid bit is
@@ -215,12 +215,12 @@ Rule entry
 The rule table has two slots of 2048 entries of 39 bits, at index
 ``{group, id}`` (11 bits).
 
-========  ======  ===========================================
-Field     Bits    Meaning
-========  ======  ===========================================
-``valid`` 38      the entry holds a rule
-``rule``  37:0    rule number and flags, opaque to the block
-========  ======  ===========================================
+=========  ======  ===========================================
+Field      Bits    Meaning
+=========  ======  ===========================================
+``valid``  38      the entry holds a rule
+``rule``   37:0    rule number and flags, opaque to the block
+=========  ======  ===========================================
 
 Literal entry
 -------------
@@ -305,14 +305,14 @@ none executed them:
 Lane tables
 ~~~~~~~~~~~
 
-=====  ====================  =====================================  ==========================
-table  name                  index                                  data
-=====  ====================  =====================================  ==========================
-0      bucket mask           ``{offset[1:0], high, value[3:0]}``    ``[N-1:0]`` bucket bits
-1      bucket setting        ``bucket[3:0]``                        ``[25:24]`` hash length, ``[23:0]`` seed
-2      literal table         ``{copies[3:0], entry[7:0], word[1:0]}`` 32 bits of the entry
-3      control and status    ``register[1:0]``                      see below
-=====  ====================  =====================================  ==========================
+=====  ====================  ========================================  ========================================
+table  name                  index                                     data
+=====  ====================  ========================================  ========================================
+0      bucket mask           ``{offset[1:0], high, value[3:0]}``       ``[N-1:0]`` bucket bits
+1      bucket setting        ``bucket[3:0]``                           ``[25:24]`` hash length, ``[23:0]`` seed
+2      literal table         ``{copies[3:0], entry[7:0], word[1:0]}``  32 bits of the entry
+3      control and status    ``register[1:0]``                         see below
+=====  ====================  ========================================  ========================================
 
 Bucket mask: ``high`` = 0 selects ``LO[offset]``, 1 selects ``HI[offset]``;
 offset 3 is not a table. Bucket setting: a hash length of 0 acts as 3. Every

@@ -73,8 +73,8 @@ Each of these still wants a better test. None is waived.
 - ``mpm_rule_lookup``, line 68: ``ring_enable`` stuck at 1 in the fresh-read
   term. The ring run writes rule entries during lookups only statistically.
 - ``mpm_reset_sync``, line 12: the ring reset synchronizer's second stage not
-  reset. A ring reset shorter than two ring cycles would show it; the resets
-  run holds each reset for the 14 ns minimum.
+  reset. Caught since the synchronizers gained their edge flops: the top's
+  mutant run after that change (28 of 30, 19 of 20) no longer lists it.
 - ``mpm_lane_ring``, line 110: the reset term of a bucket-setting clock
   gate stuck at 0 in lane 2. The resets run now reads back every loaded
   bucket setting of every lane once after a core reset; with the term stuck
