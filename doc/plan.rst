@@ -450,3 +450,47 @@ all ports, shift            4 ns         6 ns of 10 ns
   our flat timing script.
 - At most 32% of cells are SLVT. The measured share, slack and skew of each run
   are in runs/.
+
+Clock trees
+-----------
+
+Each level's tree is built once the cells are placed, with our own settings
+rather than the stock ones:
+
+- LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``, a ``BUFx24`` root), so that
+  the insertion delay is short and tracks between corners. Clock wires are
+  priced as M5, where the trunks are routed; the platform's figure is about
+  2.7 times the M5 resistance.
+- Leaf clusters of at most 16 sinks within 30 um, and a skew bound of 25 ps.
+  Sign-off holds each port register within 32 ps (5% of the period) of the
+  mean arrival, and the routed lane added about 5 ps to the tree's own skew.
+- The SRAMs' clock pins are taken off the net before the tree is built, since
+  the builder would give the macros a tree of their own that ran well ahead of
+  the registers. Afterwards each gets a buffer of its own beside it, driven by
+  the same net as the nearest leaf buffer of its clock, so that it is clocked
+  at the registers' time. Hung on the leaf net itself, an SRAM's pin and wire
+  had slowed that leaf's edges to 139 ps.
+- At the top, the partitions' clock pins carry their insertion delay in their
+  timing views, and the tree delays the spine's registers to match it.
+- The port budgets count from the registers' mean arrival, so the constraints
+  are read again once the tree stands, and timing is repaired then.
+
+Routing and hand-off
+--------------------
+
+Detailed routing runs on M2 to M6 in the partition and M2 to M7 at the top.
+The partition's router leaves about 200 violations at clusters of six- and
+seven-input and-or cells, whose pins stand too close together, many of them in
+the reserved bands where the cells have no M6 above. A repair step gives the
+cells under each violation a free site on each side, legalizes, rips up the
+nets that moved or took part and routes again; one round has cleared them in
+every run so far. Output ports that share a net with logic, as the stitched
+scan outputs do, get a buffer of their own after the repair that follows the
+tree.
+
+The partition's hand-off views come from its routed database: the LEF abstract,
+which obstructs M6 only between the reserved bands, Liberty at SS, TT and FF
+written one corner a session from the extracted wires and from constraints
+without drivers, and the netlist, SPEF, SDC and GDS. The top is built on these
+views, and its GDS takes in the partition's. ``make views`` writes both levels'
+views.
