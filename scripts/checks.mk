@@ -93,3 +93,18 @@ check-flat-timing-bad-case:
 	FLAT_SPEF=tests/cases/flat_timing_bad_top.spef \
 	FLAT_BLOCK=mpm_lane FLAT_BLOCK_SPEF=tests/cases/flat_timing_bad_lane.spef \
 	    sta -no_splash -exit scripts/check_flat_timing.tcl; test $$? -eq 1
+
+# IR MAPS
+# The worst drop in each square micron of both rails of each level, from its sign-off run, at the typical corner's
+# supply, where sign-off measures power and drop.
+IR_SUPPLY ?= 0.7
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(CHECKS)/ir
+	for level in mpm_lane:$(IR_LANE) mpm:$(IR_TOP); do \
+	    name=$${level%%:*}; run=$${level#*:}; \
+	    for net in VDD VSS; do \
+	        python3 scripts/ir_map.py $$run/ir/$$net.voltage.csv $$net $(IR_SUPPLY) $(CHECKS)/ir/$$name-$$net.ppm || exit 1; \
+	        convert $(CHECKS)/ir/$$name-$$net.ppm -filter point -resize 640x640 PNG8:runs/$${name}_ir_$$net.png || exit 1; \
+	    done; \
+	done
