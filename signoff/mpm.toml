@@ -54,6 +54,17 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each synchronized into both clocks"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_ingress.write_gray", "u_ring.u_egress.write_gray"]
+reason = "Gray write pointers of the two ring FIFOs, synchronized into the reading clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_ingress.entry[*].word", "u_ring.u_egress.entry[*].word"]
+to = ["u_ring.u_ingress.data_reg", "u_ring.u_egress.data_reg"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -65,7 +65,9 @@ repair_timing_helper
 # OUTPUT PORT BUFFERS
 # The chain stitch hands a scan output its last flop's net, which also feeds logic, and repairs may take away a port
 # buffer. Each output port that shares its net with logic, or is driven by anything but a buffer, gets a buffer of its
-# own, which later repairs must keep. Nets that the floorplan holds as they are keep their ports as they are.
+# own, which later repairs must keep. Nets that the floorplan holds as they are keep their ports as they are. The port
+# keeps its net, which often bears the port's name, and the cells' pins move to a new net, because a netlist writer
+# takes a net of the port's name for the port itself.
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set count 0
 foreach bterm [$block getBTerms] {
@@ -79,14 +81,16 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set buffer [odb::dbInst_create $block $port_master "port_buffer_$count"]
-    set port_net [odb::dbNet_create $block "port_net_$count"]
+    set source_net [odb::dbNet_create $block "port_source_$count"]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $source_net
+    }
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $net
     set_dont_touch [get_cells [$buffer getName]]
     incr count
 }
