@@ -300,7 +300,10 @@ Test
 Every flop is a mux-D scan flop except the eight clearing flops of the reset
 synchronizers. Chains hold at most 300 flops of one clock domain and never end
 on a synchronizer's first stage. They are stitched by location after the first
-global placement, and each partition's chains reach top ports directly.
+global placement, through 30 um tiles in a serpentine, taking the flops of each
+clock-gate branch in a tile together, so that few shift paths cross between
+branches of different insertion delay. Each partition's chains reach top ports
+directly.
 
 The lane's chain count is ``LANE_SCAN_CHAINS = ceil(F / 300)`` for a lane of
 ``F`` flops. We expect about 10,000 flops, mostly the input skid, masks, lookup
@@ -346,11 +349,16 @@ edge of 165 um. They therefore stand upright along the north edge as two
 facing pairs. The west macro of each pair is placed MY so that both pin sides
 face a confirm channel of 15 um between them, which opens south towards the
 filter and holds the read capture flops. A pair is 2 x 16.72 + 15 = 48.4 um
-wide, and two pairs with halos take about 105 um, leaving 60 um at the spine
-corner for the input stage. The macros obstruct M1 to M4 only, so M5 and M6,
-with the reserved bands, pass over them.
+wide. The two pairs stand back to back, with only their halos between them,
+and the east pair is flush with the core's east edge, so no SRAM turns its
+back to rows of logic. Logic placed behind an SRAM reaches its pins only over
+the SRAM, on M5 and the third of M6 outside the bands, which is where the
+first layouts overflowed (runs/mpm_lane_back_to_back.rst). The north-west
+corner takes the filter, rank and pick. The macros obstruct M1 to M4 only, so
+M5 and M6, with the reserved bands, pass over them.
 
-Every signal pin of the partition lies on its spine edge, on M4 and M6. There
+Every signal pin of the partition lies on its spine edge, on M4, south of the
+literal SRAMs. There
 are 504 functional pins (274 lane, 97 match, 130 ring, ``rst_n``,
 ``test_mode``, ``scan_en``) and two a scan chain, about 570 at 34 chains. The
 edge has 165 / 0.048 = 3,437 M4 tracks and 165 / 0.064 = 2,578 M6 tracks, of
@@ -371,7 +379,11 @@ The spine is 80 um wide. The two rule SRAMs stand upright side by side at
 mid-height, facing each other across the merge (the west one MY). That takes
 20.33 + 15 + 20.33 = 56 um and leaves a 12 um column on each side for the lane
 boundary registers and the wires to the partitions. The spine's lane-input
-registers stand along its west side. ``match_*`` and ``ring_out_*``, 131 pins,
+registers stand along its west side. Each west input reaches its register
+through a chain of three buffers in that strip. The wire across the partition
+stays whole, and without the chain its hold check, which counts from the
+reference register's early clock against the port register's late one, missed
+by 26 ps at FF. ``match_*`` and ``ring_out_*``, 131 pins,
 leave at the east end of the channel between ``u_lane2`` and ``u_lane3``,
 where 12 um offers 187 M6 and 250 M4 tracks. Clock, reset, test and scan pins
 are on the north and south edges of the spine.
@@ -387,8 +399,15 @@ Power grid and IR
 -----------------
 
 The partition has M1 and M2 rails, M5 vertical and M6 horizontal straps, and
-its supply pins on M6. The M6 straps stay out of the reserved bands, one
-VDD/VSS pair in each 8.64 um period. The top has M7 straps over the whole block
+its supply pins on M6. M5 pairs stand 3.24 um apart, and every row end (the
+core's sides and each SRAM's halo) has a pair of its own, because a rail fed
+from one side only drops the most. The M6 straps stay out of the reserved
+bands, with three pairs in each stretch between bands, one beside each band and
+one in the middle, so that M5 reaches M6 within a few microns even under a
+band. The carry SRAMs, which draw the most current for their width, have M5
+pairs every 1.08 um of their own. Most of the first grid's drop built up on
+the rails on their way to the next M5 pair, the rest along M5 under the bands
+and over the carry SRAMs. The top has M7 straps over the whole block
 that land on the partitions' M6 pins, and M8 and M9 meshes. Bumps stand at
 50 um pitch in a VDD/VSS checkerboard, each feeding its rail's M9 straps under
 a 20 um pad, so a bump of each rail lies within 50 um of every point.

@@ -1,8 +1,8 @@
 # SCAN CHAINS
 # Chains are stitched by location after global placement. Each holds flops of one clock domain, at most 300, and
-# runs from a free scan_in port to the scan_out port of the same index, which the RTL ties low. Each chain takes a
-# horizontal strip of equal flop count, south to north by chain index, and runs out along the strip's upper half
-# from the side of its ports and back along the lower half, so that both ends lie near its ports.
+# runs from a free scan_in port to the scan_out port of the same index, which the RTL ties low. The registers behind
+# one clock gate stay together in the chain order, since the tree balances gated branches against each other only
+# coarsely and every step from one branch to another is a hold risk in shift.
 set block [ord::get_db_block]
 set max_length 300
 
@@ -73,13 +73,17 @@ foreach bterm [$block getBTerms] {
 }
 set chains [lsort -integer -index 0 $chains]
 
-# FLOPS BY DOMAIN
+# FLOPS BY DOMAIN AND CLOCK BRANCH
+# A branch is the set of flops on one clock net before the tree is built, which is the root or a clock gate's output.
 set domains {}
+set branches {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^SDF([HL])x} $master -> edge]} continue
-    set root [clock_root [[$inst findITerm CLK] getNet]]
-    dict lappend domains "$root $edge" $inst
+    set clock_net [[$inst findITerm CLK] getNet]
+    set key "[clock_root $clock_net] $edge"
+    dict lappend domains $key $inst
+    dict lappend branches [list $key [$clock_net getName]] $inst
 }
 set flops [tcl::mathop::+ {*}[lmap {key insts} $domains {llength $insts}]]
 if {[llength $chains] < [dict size $domains] || $flops > [llength $chains] * $max_length} {
@@ -98,32 +102,122 @@ foreach {key insts} $domains {
 }
 dict set shares [lindex [dict keys $shares] end] [expr {[dict get $shares [lindex [dict keys $shares] end]] + $left}]
 
+# The flops of one branch in a serpentine of horizontal strips, each about as high as the mean spacing of the
+# branch's flops, from the corner of its bounding box nearest to x y.
+proc serpentine {insts x y} {
+    set points [lmap inst $insts {list {*}[$inst getLocation] $inst}]
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    lassign [list [lindex $xs 0] [lindex $xs end] [lindex $ys 0] [lindex $ys end]] west east south north
+    set area [expr {double($east - $west + 1) * ($north - $south + 1)}]
+    set height [expr {max([ord::microns_to_dbu 1.0], sqrt($area / [llength $points]))}]
+    set from_north [expr {abs($y - $north) < abs($y - $south)}]
+    set from_east [expr {abs($x - $east) < abs($x - $west)}]
+
+    set strips {}
+    foreach point $points {
+        set strip [expr {int(($from_north ? $north - [lindex $point 1] : [lindex $point 1] - $south) / $height)}]
+        dict lappend strips $strip $point
+    }
+    set order {}
+    set eastward [expr {!$from_east}]
+    foreach strip [lsort -integer [dict keys $strips]] {
+        set direction [expr {$eastward ? "-increasing" : "-decreasing"}]
+        foreach point [lsort -integer $direction -index 0 [dict get $strips $strip]] {
+            lappend order [lindex $point 2]
+        }
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
 # STITCHING
+set die [$block getDieArea]
+set tile [ord::microns_to_dbu 30.0]
+set columns [expr {int(ceil(double([$die dx]) / $tile))}]
 set next 0
 foreach {key insts} $domains {
     set count [dict get $shares $key]
 
-    # Strips of equal flop count, south to north.
-    set by_height [lsort -integer -index 0 [lmap inst $insts {list [lindex [$inst getLocation] 1] $inst}]]
-    set length [expr {int(ceil(double([llength $by_height]) / $count))}]
-    for {set chain 0} {$chain < $count} {incr chain} {
-        set strip [lrange $by_height [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-        if {![llength $strip]} continue
-        lassign [lindex $chains $next] index start tie
-        incr next
+    # Tiles in a serpentine from the south-east corner, and in each tile the branches' flops, branch by branch in
+    # nearest-neighbour order. Whole branches would cross the die once each and more than double the chain wire.
+    set tiles {}
+    foreach {branch members} $branches {
+        if {[lindex $branch 0] ne $key} continue
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            set row [expr {int(($y - [$die yMin]) / $tile)}]
+            set column [expr {int(([$die xMax] - $x) / $tile)}]
+            if {$row % 2} {
+                set column [expr {$columns - 1 - $column}]
+            }
+            dict lappend tiles [expr {$row * $columns + $column}] [list [lindex $branch 1] $inst]
+        }
+    }
+    set x [$die xMax]
+    set y [$die yMin]
+    set order {}
+    foreach number [lsort -integer [dict keys $tiles]] {
+        set units {}
+        foreach entry [dict get $tiles $number] {
+            dict lappend units [lindex $entry 0] [lindex $entry 1]
+        }
+        while {[dict size $units]} {
+            set best ""
+            set best_distance 1e30
+            foreach {unit members} $units {
+                set centre_x [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [$inst getLocation] 0}]] / [llength $members]}]
+                set centre_y [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [$inst getLocation] 1}]] / [llength $members]}]
+                set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best $unit
+                    set best_distance $distance
+                }
+            }
+            set members [serpentine [dict get $units $best] $x $y]
+            dict unset units $best
+            lappend order {*}$members
+            lassign [[lindex $members end] getLocation] x y
+        }
+    }
 
-        # Out along the upper half from the ports' side, back along the lower half.
-        set port_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
-        set xs [lsort -integer [lmap entry $strip {lindex [[lindex $entry 1] getLocation] 0}]]
-        set from_east [expr {[$port_box xCenter] >= [lindex $xs [expr {[llength $xs] / 2}]]}]
-        set half [expr {[llength $strip] / 2}]
-        set lower [lmap entry [lrange $strip 0 [expr {$half - 1}]] {lindex $entry 1}]
-        set upper [lmap entry [lrange $strip $half end] {lindex $entry 1}]
-        set outward [expr {$from_east ? "-decreasing" : "-increasing"}]
-        set inward [expr {$from_east ? "-increasing" : "-decreasing"}]
-        set members [concat \
-            [lmap entry [lsort -integer $outward -index 0 [lmap inst $upper {list [lindex [$inst getLocation] 0] $inst}]] {lindex $entry 1}] \
-            [lmap entry [lsort -integer $inward -index 0 [lmap inst $lower {list [lindex [$inst getLocation] 0] $inst}]] {lindex $entry 1}]]
+    # Runs of equal length. Each takes the free chain whose scan_out port lies nearest to one of its ends, nearest
+    # pairs first, and ends there, since its last flop drives the port's buffer besides its own logic.
+    set length [expr {int(ceil(double([llength $order]) / $count))}]
+    set runs {}
+    for {set run 0} {$run < $count} {incr run} {
+        set members [lrange $order [expr {$run * $length}] [expr {($run + 1) * $length - 1}]]
+        if {[llength $members]} {
+            lappend runs $members
+        }
+    }
+    set pairs {}
+    foreach chain [lrange $chains $next [expr {$next + [llength $runs] - 1}]] {
+        set port [[$block findBTerm "scan_out\[[lindex $chain 0]\]"] getBBox]
+        set run_number 0
+        foreach members $runs {
+            foreach reversed {0 1} {
+                set last [expr {$reversed ? [lindex $members 0] : [lindex $members end]}]
+                lassign [$last getLocation] x y
+                set distance [expr {abs($x - [$port xCenter]) + abs($y - [$port yCenter])}]
+                lappend pairs [list $distance $chain $run_number $reversed]
+            }
+            incr run_number
+        }
+    }
+    incr next [llength $runs]
+    set taken_chains {}
+    set taken_runs {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance chain run_number reversed
+        if {$chain in $taken_chains || $run_number in $taken_runs} continue
+        lappend taken_chains $chain
+        lappend taken_runs $run_number
+        lassign $chain index start tie
+        set members [lindex $runs $run_number]
+        if {$reversed} {
+            set members [lreverse $members]
+        }
 
         # A chain must not end on a synchronizer's first stage.
         if {[string match *stage1* [[lindex $members end] getName]] && [llength $members] > 1} {
@@ -153,6 +247,7 @@ foreach {key insts} $domains {
             $bterm connect $net
         }
         odb::dbNet_destroy $tied
-        puts "Scan chain $index: [llength $members] flops of [lindex $key 0], [lindex $key 1] edge"
+        set gated [llength [lsort -unique [lmap inst $members {[[$inst findITerm CLK] getNet] getName}]]]
+        puts "Scan chain $index: [llength $members] flops of [lindex $key 0], [lindex $key 1] edge, $gated clock branches"
     }
 }

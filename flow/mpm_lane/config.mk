@@ -60,6 +60,7 @@ export POST_CTS_TCL = $(COMMON_DIR)/clock_tree_built.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+export FASTROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
 # Repairs at global route keep 30% of the slew limit and 20% of the capacitance limit in hand for the detours of the
 # detailed route.
 export SLEW_MARGIN = 30

@@ -27,26 +27,26 @@ proc place_fixed {name x y orientation} {
 # LITERAL MEMORIES
 # The four confirm slots' copies stand upright along the north edge as two facing pairs. Their pins are on one long
 # side, so the west macro of each pair is mirrored and both face a 15 um confirm channel, which opens south towards
-# the filter. The pairs keep to the east half, near the input stage, the carry state and the match pins, and a 12 um
-# strip at the east edge is left for the output stage. The north-west corner takes the filter and pick.
+# the filter. The pairs stand back to back and the east pair's outer macro is flush with the core's east edge, so
+# no macro turns its back to free rows. Logic placed behind a macro reached its pins over the macro on M6 alone,
+# which was most of the global route's overflow. The north-west corner takes the filter, rank and pick.
 set literal [macros_of fakeram_256x128]
 set literal_width 16.72
 set literal_height 84.0
 set channel 15.0
-set between_pairs 10.0
-set east_strip 12.0
+set back_to_back 2.0 ;# the two halos, with no row between
 set top [expr {$core_north - $literal_height}]
 
-set x [expr {$core_east - $east_strip - 4 * $literal_width - 2 * $channel - $between_pairs}]
+set x [expr {$core_east - 4 * $literal_width - 2 * $channel - $back_to_back}]
 foreach {facing_east facing_west} $literal {
     place_fixed $facing_east $x $top MY
     place_fixed $facing_west [expr {$x + $literal_width + $channel}] $top R0
-    set x [expr {$x + 2 * $literal_width + $channel + $between_pairs}]
+    set x [expr {$x + 2 * $literal_width + $channel + $back_to_back}]
 }
 
 # CARRY MEMORIES
 # The flow state sits beside the input stage near the spine edge, one above the other and 4 um below the literal
-# pairs, with the pins towards the filter. The 6 um strip left at the edge carries the input pins' wires past them.
+# pairs, with the pins towards the filter. The 6 um strip left at the edge carries the signal pins' wires past them.
 set carry [macros_of fakeregfile_128x64]
 set carry_width 8.36
 set carry_height 33.6

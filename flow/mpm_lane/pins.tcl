@@ -1,7 +1,8 @@
 # PIN ORDER
 # Every signal pin is on the east edge, which faces the spine. From north to south: the match port beside the
-# compare stage, the ring, clock and reset, the lane input beside the carry memories, then test. Each scan chain
-# takes a strip of flops, south to north by chain index, so its two ports stand at that strip's height.
+# compare stage, the ring, clock and reset, the lane input beside the carry memories, then test. The scan ports
+# stand in pairs spread over the edge, south to north by chain index, and the stitch hands them out by the heights of
+# the chains' last flops.
 set order {
     match_valid* match_data* match_ready
     ring_out_* ring_in_*
@@ -36,12 +37,14 @@ if {[llength $left]} {
 }
 
 # PIN PLACES
-# Pins are spread evenly over the edge, 2 um clear of the corners, on M4 tracks alone: the top mirrors the
-# partition about both axes, and no place keeps the M4 and M6 tracks both aligned in every orientation.
+# Pins are spread evenly over the edge south of the literal SRAMs, whose east pair stands flush with this edge, and
+# 2 um clear of the south corner. They lie on M4 tracks alone: the top mirrors the partition about both axes, and no
+# place keeps the M4 and M6 tracks both aligned in every orientation.
 set die [$block getDieArea]
 set east [ord::dbu_to_microns [$die xMax]]
 set south [expr {[ord::dbu_to_microns [$die yMin]] + 2.0}]
-set north [expr {[ord::dbu_to_microns [$die yMax]] - 2.0}]
+set literal_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
+set north [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - $literal_height - 3.0}]
 set step [expr {($north - $south) / [llength $ports]}]
 set m4_pitch 0.048
 set m4_offset 0.012
