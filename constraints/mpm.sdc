@@ -34,18 +34,28 @@ set_case_analysis $shift [get_ports test_mode]
 set_case_analysis $shift [get_ports scan_en]
 
 # RING CROSSINGS AND RESETS
-# In functional use the ring FIFOs pass Gray pointers and held words between the two asynchronous clocks, and both
-# resets are asynchronous pins, synchronized into each clock. During shift the tester drives both clocks from one
-# timing generator and the resets reach the logic directly, so the clocks are timed as one pair, with no exception.
+# The ring FIFOs pass Gray pointers and held words between the two asynchronous clocks, in both modes. A chain holds
+# flops of one clock, so no shift path crosses between them. In functional use both resets are asynchronous pins,
+# synchronized into each clock. During shift the resets reach the logic directly and are timed as inputs.
+
+# During shift the resets are inputs timed against the core clock, so there the crossings start at registers.
+if {$shift} {
+    set core_side [all_registers -clock clk]
+    set ring_side [all_registers -clock ring_clk]
+} else {
+    set core_side [get_clocks clk]
+    set ring_side [get_clocks ring_clk]
+}
+# Core to ring crossing, held to one core period so that the bits of a pointer arrive within one cycle.
+set_max_delay 640 -ignore_clock_latency -from $core_side -to [get_clocks ring_clk]
+# Ring to core crossing, held to one core period so that the bits of a pointer arrive within one cycle.
+set_max_delay 640 -ignore_clock_latency -from $ring_side -to [get_clocks clk]
+# The clocks are asynchronous, so no hold check applies from core to ring.
+set_false_path -hold -from $core_side -to [get_clocks ring_clk]
+# The clocks are asynchronous, so no hold check applies from ring to core.
+set_false_path -hold -from $ring_side -to [get_clocks clk]
+
 if {!$shift} {
-    # Core to ring crossing, held to one core period so that the bits of a pointer arrive within one cycle.
-    set_max_delay 640 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-    # Ring to core crossing, held to one core period so that the bits of a pointer arrive within one cycle.
-    set_max_delay 640 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-    # The clocks are asynchronous, so no hold check applies from core to ring.
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-    # The clocks are asynchronous, so no hold check applies from ring to core.
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     # The asynchronous resets reach their synchronizers within one core period. The bound ends at registers, since
     # in test mode the bypass takes them on to the registers behind the synchronizers.
     set_max_delay 640 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
@@ -96,14 +106,14 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 # SCAN PORTS
 # A chain holds flops of one clock, so its ports take that clock. The ring domain's chains are found through the
 # flops at their ends once they are stitched (the scan input is not a data pin); until then every chain counts on clk.
-# In functional use the scan ports are idle and get the whole cycle, since the partitions' chains run from the ports
-# to the partitions' pins with no spine register.
+# In functional use the scan ports are idle and get a token 100 ps outside, which leaves most of the cycle to the
+# partitions' chains, which run from the ports to the partitions' pins with no spine register.
 set ring_registers [all_registers -clock ring_clk]
 set ends [concat \
     [get_fanin -to [get_pins -of_objects $ring_registers -filter "direction == input"] -startpoints_only] \
     [get_fanout -from [all_registers -clock ring_clk -output_pins] -endpoints_only]]
 set ring_scan [lmap end $ends {get_full_name $end}]
-set budget [expr {$shift ? 4000 : 0}]
+set budget [expr {$shift ? 4000 : 100}]
 foreach port [get_ports {scan_in* scan_out*}] {
     set clock [expr {[get_full_name $port] in $ring_scan ? $ring : $core}]
     if {[get_property $port direction] eq "input"} {

@@ -38,12 +38,12 @@ model = ["models/fakeram7_2048x39.v"]
 # SCAN PORTS IN THE FUNCTIONAL MODE
 # The scan ports carry no traffic in the functional mode, and the partitions'
 # chains run from the ports to the partitions' pins with no spine register, so
-# they get the whole cycle.
+# they get a token 100 ps outside.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -62,40 +62,52 @@ report_clock_skew -hold
 
 repair_timing_helper
 
-# OUTPUT PORT BUFFERS
-# The chain stitch hands a scan output its last flop's net, which also feeds logic, and repairs may take away a port
-# buffer. Each output port that shares its net with logic, or is driven by anything but a buffer, gets a buffer of its
-# own, which later repairs must keep. Nets that the floorplan holds as they are keep their ports as they are. The port
-# keeps its net, which often bears the port's name, and the cells' pins move to a new net, because a netlist writer
-# takes a net of the port's name for the port itself.
+# PORT BUFFERS
+# The chain stitch hands a scan port its end flop's net, which may also feed logic, and repairs may take away a port
+# buffer. Each output and each scan input whose net meets anything but a single buffer gets a buffer of its own beside
+# its pin, which later repairs must keep. Other inputs are left to the repairs, since a fixed buffer there would sit
+# on paths such as match_ready's that the repairs still have to close. Nets that the floorplan holds as they are keep
+# their ports as they are. The port keeps its net, which often bears the port's name, and the cells' pins move to a
+# new net, because a netlist writer takes a net of the port's name for the port itself.
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set count 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
+    set direction [$bterm getIoType]
+    if {$direction ni {INPUT OUTPUT} || $net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
         continue
     }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && \
-            [llength [$net getITerms]] == 1} {
+    if {$direction eq "INPUT" && ![string match scan_in* [$bterm getName]]} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    if {[llength $iterms] == 0} {
         continue
     }
     set buffer [odb::dbInst_create $block $port_master "port_buffer_$count"]
-    set source_net [odb::dbNet_create $block "port_source_$count"]
+    set inner_net [odb::dbNet_create $block "port_inner_$count"]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    foreach iterm [$net getITerms] {
+    foreach iterm $iterms {
         $iterm disconnect
-        $iterm connect $source_net
+        $iterm connect $inner_net
     }
-    [$buffer findITerm A] connect $source_net
-    [$buffer findITerm Y] connect $net
+    if {$direction eq "OUTPUT"} {
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner_net
+    }
     set_dont_touch [get_cells [$buffer getName]]
     incr count
 }
 global_connect
-puts "Output ports given a buffer: $count"
+puts "Ports given a buffer: $count"
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -58,17 +58,21 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/placed_repair.tcl
 # CLOCK TREE
 # The partitions' clock pins carry their trees' insertion delay in their timing views, and the spine's registers are
 # balanced to it. The rule SRAMs join the register tree after it is built, and port budgets follow the tree, so
-# timing repair waits for the constraints to be read again.
-export PRE_CTS_TCL = $(COMMON_DIR)/clock_tree_prepare.tcl
+# timing repair waits for the constraints to be read again. The top's hook also reads the tool's own repair settings.
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
     -max_skew 25 -sink_clustering_size 16 -sink_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/clock_tree_built.tcl
-export HOLD_SLACK_MARGIN = 10
+# Slack moved by up to 13 ps between global route and the extracted routed database, where no repair follows, so
+# the repairs keep that much in hand.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 
 # ROUTING
 # Repairs at global route keep 30% of the slew limit and 20% of the capacitance limit in hand for the detours of the
-# detailed route.
+# detailed route. The global router takes M6 at its full capacity (global_route.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_repair.tcl

@@ -97,27 +97,95 @@ foreach site_row $site_rows {
   odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
 }
 
+# WEST INPUT HOLD BUFFERS
+# A west input's hold counts from the early clock at the reference register
+# against the late clock at its own register, with no common path credited,
+# and the bare wire missed it by 26 ps at FF and 43 ps at SS. The wire must
+# stay whole (see pins.tcl), so each load gets a chain of buffers in front of
+# it, in the west strip with the register. Hold repair can't be left to size
+# it: before detailed routing the wires read at twice their extracted load and
+# the paths look slower than they are. Three buffers meet hold at both corners
+# with about 15 ps to spare.
+proc is_register { inst } {
+  return [expr { [$inst findITerm CLK] != "NULL" }]
+}
+
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_cells {}
+set count 0
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^(lane_(data|side|valid)|ring_in_)} [$bterm getName]] || [$bterm getNet] == "NULL" } {
+    continue
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    set upstream $net
+    set chain {}
+    for { set stage 0 } { $stage < 3 } { incr stage } {
+      set buffer [odb::dbInst_create $block $hold_master "input_hold_$count"]
+      set downstream [odb::dbNet_create $block "input_hold_net_$count"]
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $downstream
+      $buffer setDoNotTouch 1
+      lappend chain $buffer
+      set upstream $downstream
+      incr count
+    }
+    $iterm disconnect
+    $iterm connect $upstream
+    lappend hold_cells {*}$chain
+    if { [is_register $load] } {
+      lappend hold_cells $load
+    }
+  }
+}
+puts "West inputs: $count hold buffers"
+
+# RESET DELAY
+# During shift the resets are timed inputs, with no hold margin from the tester, and their synchronizers' flops are
+# clocked later than the mean arrival that the input delay counts from. The flow times the functional mode only, where
+# the resets are asynchronous, so it never repairs their removal checks. Each reset port reaches its loads through a
+# chain of six buffers (about 60 ps at FF), which the functional bound of one core period easily allows.
+foreach name {rst_n ring_rst_n} {
+  set net [[$block findBTerm $name] getNet]
+  set loads [$net getITerms]
+  set upstream $net
+  for { set stage 0 } { $stage < 6 } { incr stage } {
+    set buffer [odb::dbInst_create $block $hold_master "reset_delay_$count"]
+    set downstream [odb::dbNet_create $block "reset_delay_net_$count"]
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $downstream
+    $buffer setDoNotTouch 1
+    set upstream $downstream
+    incr count
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+}
+
 # FENCES
-# The placer keeps the registers of the west ports in a strip along the
-# spine's west edge, the match output buffer with the logic right around it
-# at the east end of the channel between u_lane2 and u_lane3, beside the
-# match pins, and every other cell in the spine. Without the fences it leaves
-# the lane-input registers over the west partitions, where legalization can't
-# reach them, or anywhere across the spine, at the end of an unbuffered wire
-# (see pins.tcl). The fences hold for global placement only
-# (global_place.tcl lifts them), because the detailed placer keeps every
-# cell outside a fence out of it, repair buffers included.
+# The placer keeps the registers of the west ports and their hold buffers in a
+# strip along the spine's west edge, the match output buffer with the logic
+# right around it at the east end of the channel between u_lane2 and u_lane3,
+# beside the match pins, and every other cell in the spine. Without the fences
+# it leaves the lane-input registers over the west partitions, where
+# legalization can't reach them, or anywhere across the spine, at the end of
+# an unbuffered wire (see pins.tcl). The fences hold for global placement only
+# (global_place.tcl lifts them), because the detailed placer keeps every cell
+# outside a fence out of it, repair buffers included.
 set input_width 8.0
 set output_length 25.0
 set spine_east [[[$block findInst u_lane2] getBBox] xMin]
 set input_east [expr { $west_edge + round($input_width * $dbu) }]
 set output_west [expr { [$die xMax] - round($output_length * $dbu) }]
 
-proc is_register { inst } {
-  return [expr { [$inst findITerm CLK] != "NULL" }]
-}
-
 set input_cells [dict create]
+foreach inst $hold_cells {
+  dict set input_cells [$inst getName] $inst
+}
 foreach bterm [$block getBTerms] {
   if { [regexp {^(lane_|ring_in_)} [$bterm getName]] && [$bterm getNet] != "NULL" } {
     foreach iterm [[$bterm getNet] getITerms] {
