@@ -20,8 +20,8 @@ top_DESIGN := mpm
 top_RTL = $(sort $(wildcard rtl/common/*.v rtl/top/*.v rtl/lane/*.v))
 top_BLACKBOXES := mpm_lane
 top_MACROS := fakeram7_2048x39
-# The top starts again whenever the lane's views are written anew.
-top_LAYOUT_INPUTS = $(wildcard $(FLOW_BUILD)/mpm_lane/views/mpm_lane.lef)
+# The top starts again whenever the lane's views are written anew, or its repair settings change.
+top_LAYOUT_INPUTS = $(wildcard $(FLOW_BUILD)/mpm_lane/views/mpm_lane.lef) tools/repair.tcl
 
 # LIBRARIES
 # Synthesis maps at the slow corner over three thresholds. Standard cells come first, since the first file sets the
@@ -40,6 +40,9 @@ cell_lefs = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 # The platform's bars on fractional drives stay. DFFHQx4 has no scan twin, and the clock gates are the RTL's own.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# laypnr's own settings for the top's timing repairs, which its hooks read.
+mpm_PNR_SETTINGS := TOOL_REPAIR_TCL=$(PROJECT_ROOT)/tools/repair.tcl
+
 # ORFS under laypnr. The two synthesis results are copied in by hand, and -o keeps make from rebuilding them.
 orfs_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -50,6 +53,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     NUM_CORES=$(FLOW_THREADS) \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
     PNR_AIM=1 \
+    $($(1)_PNR_SETTINGS) \
     -o $(call orfs_results,$(1))/1_2_yosys.v \
     -o $(call orfs_results,$(1))/1_2_yosys.sdc
 
