@@ -126,3 +126,5 @@ puts "Route repair: $left violations left"
 set file [open $::env(REPORTS_DIR)/5_route_violations.txt w]
 puts $file "router_violations $left"
 close $file
+
+source [file join [file dirname [info script]] route_eco.tcl]
