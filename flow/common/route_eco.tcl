@@ -1,7 +1,9 @@
 # TIMING ECO
-# The last setup misses after routing are mended by threshold swaps alone. A cell's three thresholds share one
-# footprint and pin shapes in this kit, so the routed wires stay as they are. Timing is read from an extraction of the
-# routed wires, as in the final report, loaded into each corner.
+# The last setup misses after routing are mended by threshold swaps. A cell's three thresholds share one footprint
+# and pin shapes in this kit, so a swap moves no wire. Timing is read from an extraction of the routed wires, as in the
+# final report, loaded into each corner. Where a swap costs hold, the repair adds hold buffers: those are placed, the
+# nets of every cell that was added or moved lose their wires, and the router routes them again.
+set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco.spef
@@ -13,7 +15,39 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 10 -verbose
+detailed_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+puts "Timing ECO: [dict size $touched] nets routed again"
+if {[dict size $touched] > 0} {
+    detailed_route {*}$::route_repair_arguments
+    repair_rounds $::env(REPORTS_DIR)/5_route_drc.rpt
+}
 
 puts "After the timing ECO"
 report_worst_slack -max

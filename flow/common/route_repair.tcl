@@ -120,11 +120,12 @@ proc repair_rounds { report } {
 
 set ::route_repair_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 repair_rounds $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[info exists ::env(ROUTE_TIMING_ECO)] && $::env(ROUTE_TIMING_ECO)} {
+    source [file join [file dirname [info script]] route_eco.tcl]
+}
 
 set left [llength [violation_boxes $::env(REPORTS_DIR)/5_route_drc.rpt]]
 puts "Route repair: $left violations left"
 set file [open $::env(REPORTS_DIR)/5_route_violations.txt w]
 puts $file "router_violations $left"
 close $file
-
-source [file join [file dirname [info script]] route_eco.tcl]

@@ -76,6 +76,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_repair.tcl
+# No threshold swaps after routing here: the top's last misses are port paths whose hold is as tight as their setup,
+# and in a trial the swaps cost hold at the output buffer and brought hold buffers with them.
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl

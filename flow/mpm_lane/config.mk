@@ -65,8 +65,10 @@ export FASTROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
 # detailed route.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
-# The router's last violations sit at clusters of pin-dense cells, which the repair spreads and routes again.
+# The router's last violations sit at clusters of pin-dense cells, which the repair spreads and routes again. The
+# last setup misses then get threshold swaps on the routed wires (route_eco.tcl).
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_repair.tcl
+export ROUTE_TIMING_ECO = 1
 
 # FINAL
 # The carry SRAMs' GDS is an empty stub.
