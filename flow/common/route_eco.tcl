@@ -2,7 +2,7 @@
 # The last setup misses after routing are mended by threshold swaps. A cell's three thresholds share one footprint
 # and pin shapes in this kit, so a swap moves no wire. Timing is read from an extraction of the routed wires, as in the
 # final report, loaded into each corner. Where a swap costs hold, the repair adds hold buffers: those are placed, the
-# nets of every cell that was added or moved lose their wires, and the router routes them again.
+# nets of every cell that was added or moved lose their wires, and the router routes every net left without wires.
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -43,8 +43,19 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-puts "Timing ECO: [dict size $touched] nets routed again"
-if {[dict size $touched] > 0} {
+
+# The incremental session also takes the wires off the nets of every swapped cell.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts "Timing ECO: [dict size $touched] nets of added or moved cells, $unrouted nets to route again"
+if {$unrouted > 0} {
     detailed_route {*}$::route_repair_arguments
     repair_rounds $::env(REPORTS_DIR)/5_route_drc.rpt
 }
