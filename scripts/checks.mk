@@ -51,6 +51,9 @@ FLAT_SDC_shift ?= constraints/mpm_shift.sdc
 FLAT_LANE_SDC_func ?= constraints/mpm_lane.sdc
 FLAT_LANE_SDC_shift ?= constraints/mpm_lane_shift.sdc
 
+# The timer that reads the flat netlists; the tools' make include may name a faster one.
+FLAT_TIMER ?= sta -no_splash -exit
+
 LANE_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 $(CHECKS)/mpm_lane/mpm_lane.spef: $(LANE_ROUTED)/6_final.def scripts/extract_parasitics.tcl
@@ -66,7 +69,7 @@ flat_session = \
 	FLAT_DESIGN=$(2) FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_SDC=$($(3)_$(mode)) FLAT_OUT=$$out \
 	FLAT_NETLISTS="$(4)" FLAT_SPEF=$(subst CORNER,$(corner),$(5)) \
 	FLAT_BLOCK=$(6) FLAT_BLOCK_SPEF=$(subst CORNER,$(corner),$(7)) \
-	    sta -no_splash -exit scripts/check_flat_timing.tcl > $$out/check.log 2>&1; \
+	    $(FLAT_TIMER) scripts/check_flat_timing.tcl > $$out/check.log 2>&1; \
 	result=$$?; \
 	if grep -q '^Flat timing of' $$out/check.log; then sed -n '/^Flat timing of/,$$p' $$out/check.log; \
 	else grep '^ERROR' $$out/check.log; fi; \
@@ -92,7 +95,7 @@ check-flat-timing-bad-case:
 	FLAT_NETLISTS="tests/cases/flat_timing_bad_lane.v tests/cases/flat_timing_bad_top.v" \
 	FLAT_SPEF=tests/cases/flat_timing_bad_top.spef \
 	FLAT_BLOCK=mpm_lane FLAT_BLOCK_SPEF=tests/cases/flat_timing_bad_lane.spef \
-	    sta -no_splash -exit scripts/check_flat_timing.tcl; test $$? -eq 1
+	    $(FLAT_TIMER) scripts/check_flat_timing.tcl; test $$? -eq 1
 
 # IR MAPS
 # The worst drop in each square micron of both rails of each level, from its sign-off run, at the typical corner's
