@@ -40,6 +40,9 @@ cell_lefs = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 # The platform's bars on fractional drives stay. DFFHQx4 has no scan twin, and the clock gates are the RTL's own.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# laypnr times the flat block of five netlists in seconds, where sta takes minutes a corner.
+FLAT_TIMER := $(LAYPNR) -exit
+
 # laypnr's own settings for the top's timing repairs, which its hooks read.
 mpm_PNR_SETTINGS := TOOL_REPAIR_TCL=$(PROJECT_ROOT)/tools/repair.tcl
 
