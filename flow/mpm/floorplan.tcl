@@ -110,9 +110,27 @@ proc is_register { inst } {
   return [expr { [$inst findITerm CLK] != "NULL" }]
 }
 
-set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# A chain of fixed BUFx2 cells from a net. Cells and nets are numbered across all
+# chains. Returns the chain's last net and its cells.
+set ::chain_count 0
+proc buffer_chain { upstream stages prefix } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set cells {}
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set buffer [odb::dbInst_create $block $master "${prefix}_$::chain_count"]
+    set downstream [odb::dbNet_create $block "${prefix}_net_$::chain_count"]
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $downstream
+    $buffer setDoNotTouch 1
+    lappend cells $buffer
+    set upstream $downstream
+    incr ::chain_count
+  }
+  return [list $upstream $cells]
+}
+
 set hold_cells {}
-set count 0
 foreach bterm [$block getBTerms] {
   if { ![regexp {^(lane_(data|side|valid)|ring_in_)} [$bterm getName]] || [$bterm getNet] == "NULL" } {
     continue
@@ -120,27 +138,16 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
-    set upstream $net
-    set chain {}
-    for { set stage 0 } { $stage < 3 } { incr stage } {
-      set buffer [odb::dbInst_create $block $hold_master "input_hold_$count"]
-      set downstream [odb::dbNet_create $block "input_hold_net_$count"]
-      [$buffer findITerm A] connect $upstream
-      [$buffer findITerm Y] connect $downstream
-      $buffer setDoNotTouch 1
-      lappend chain $buffer
-      set upstream $downstream
-      incr count
-    }
+    lassign [buffer_chain $net 3 input_hold] last chain
     $iterm disconnect
-    $iterm connect $upstream
+    $iterm connect $last
     lappend hold_cells {*}$chain
     if { [is_register $load] } {
       lappend hold_cells $load
     }
   }
 }
-puts "West inputs: $count hold buffers"
+puts "West inputs: $::chain_count hold buffers"
 
 # RESET DELAY
 # During shift the resets are timed inputs, with no hold margin from the tester, and their synchronizers' flops are
@@ -150,19 +157,10 @@ puts "West inputs: $count hold buffers"
 foreach name {rst_n ring_rst_n} {
   set net [[$block findBTerm $name] getNet]
   set loads [$net getITerms]
-  set upstream $net
-  for { set stage 0 } { $stage < 6 } { incr stage } {
-    set buffer [odb::dbInst_create $block $hold_master "reset_delay_$count"]
-    set downstream [odb::dbNet_create $block "reset_delay_net_$count"]
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $downstream
-    $buffer setDoNotTouch 1
-    set upstream $downstream
-    incr count
-  }
+  lassign [buffer_chain $net 6 reset_delay] last chain
   foreach iterm $loads {
     $iterm disconnect
-    $iterm connect $upstream
+    $iterm connect $last
   }
 }
 
