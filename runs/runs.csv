@@ -9,3 +9,10 @@ lane_channel_density,mpm_lane,global_route,,,,43047,,19112,"60% density in the n
 lane_clock_wires,mpm_lane,cts,0.0014,,0.0094,,,,"clock wires priced as M5 and -max_skew 40, taken back: insertion at the flops rose from 371 to 397 ps; the skew that the report shows is measured to clock-gate pins"
 lane_m4_pins,mpm_lane,placement,0.0181,0,,,,,"commit 3c58901; every pin on M4, chains end beside their ports, rows 1 um from the macros; after the placed repair; utilization 59.4%, SLVT 8.7%"
 top_first_place,mpm,placement,-0.0176,-1.544,,,,,"commit 3c58901; real lane views, scan_en held; after the placed repair, 224 failing ends, lane match port into the queues; SLVT 7.0%"
+lane_full3,mpm_lane,final,-0.1127,-6.607,0.0058,4992,0,20010,"first route of the session, settings of e3be786; 271 setup ends at SS; views written; sign-off run lane_whole3"
+top_full7,mpm,final,-0.0280,-1.379,-0.0258,,0,127616,"on the lane views of lane_full3; hold at FF from a single-corner session, 472 west-input ends; sign-off run top_whole2 after the port-net fix"
+lane_back_to_back,mpm_lane,final,-0.0026,-0.0026,0.0071,18,0,,"literal pairs back to back, layer shares by height, chains by clock-gate branch; old grid; runs/mpm_lane_back_to_back.rst"
+top_ports,mpm,final,-0.0092,-0.0171,0.0055,,0,128051,"hold chains on the west inputs, M6 not held back, repair margins 10/20 ps; runs/mpm_top_ports.rst"
+lane_full6,mpm_lane,final,-0.0273,,0.0053,,0,,"commit ae78ced: back-to-back floorplan with the new grid and bands edge to edge; sign-off run lane_whole4 (IR 0.48%, setup -20.9 ps)"
+lane_full11,mpm_lane,final,-0.0188,-0.876,0.0053,225,0,19760,"commit 84d7563: new grid, bands edge to edge, threshold ECO after routing; sign-off run lane_whole5"
+top_full11,mpm,final,-0.0065,-0.009,0.0041,1,0,127611,"commit 84d7563 on the views of lane_full11; sign-off run top_whole3"
