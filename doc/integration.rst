@@ -1,7 +1,7 @@
 Llanberis-MPM integration notes
 ===============================
 
-Llanberis-MPM is a hard block of about 410 x 342 um in ASAP7 that scans four
+Llanberis-MPM is a hard block of 419.6 x 351.5 um in ASAP7 that scans four
 reassembled byte streams at 400 Gb/s each and emits one 64-bit match record a
 cycle. The chip carries two copies, one per traffic direction. Its ports,
 tables and ring words are specified in the Llanberis-MPM interface, and its
@@ -74,25 +74,27 @@ in the same cycle.
 Hand-off views
 --------------
 
-None of the views exists yet. Each is planned and will be built by
-``make views`` from a clean checkout, for each level.
+``make views`` builds every view from a clean checkout into
+``build/mpm/views/`` (the block) and ``build/mpm_lane/views/`` (the partition).
+The Liberty views are written one corner a session, from constraints without
+the driving cell, with the routed design's extraction.
 
-=========================  ======================================  ========
-View                       Contents                                State
-=========================  ======================================  ========
-GDS                        ``mpm_lane``, and ``mpm`` with the      planned
-                           four partitions merged
-LEF                        both levels, the lane's obstructing M6  planned
-                           only outside the reserved bands
-Liberty                    timing models at SS, FF and typical     planned
-Netlist                    both levels, after routing              planned
-SPEF                       both levels, each corner                planned
-SDC                        ``func`` and ``shift`` modes            planned
-=========================  ======================================  ========
+=========================  =================================================
+View                       Contents
+=========================  =================================================
+GDS                        ``mpm_lane``, and ``mpm`` with the four partitions
+                           merged
+LEF                        both levels, the lane's obstructing M6 only outside
+                           the reserved bands
+Liberty                    timing models at SS, TT and FF
+Netlist                    both levels, after routing
+SPEF                       both levels, from the routed databases
+SDC                        ``func`` and ``shift`` modes (``constraints/``)
+=========================  =================================================
 
-The IR maps of VDD and VSS at the virus load, and the record of each IR fix
-with its drop and the slack of nearby paths, will come from ``make signoff``
-and are planned as well.
+The IR maps of VDD and VSS at the virus load, from the sign-off runs, are in
+runs/ (``mpm_lane_ir_VDD.png`` and so on), and runs/mpm_lane_power_grid.rst
+records the grid changes with their drop and slack.
 
 Bringing the block up
 ---------------------

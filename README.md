@@ -9,16 +9,17 @@ exactly against private copies of the literal table. The top (`mpm`) merges the
 lanes' matches, maps them to rules in two rule SRAMs and emits 64-bit match
 records. Tables load over a daisy-chained register ring on a 250 MHz clock.
 
-![The block after placement](runs/mpm_placed.png)
+![The routed block](runs/mpm_routed.png)
 
-*The block placed at full size (420 x 352 um): four lane partitions mirrored
-around the spine, the rule SRAMs at mid-height, the spine's cells between them.
-`runs/mpm_lane_placed.png` shows the placed lane.*
+*The routed block (419.6 x 351.5 um): four lane partitions mirrored around the
+spine, the rule SRAMs at mid-height, the spine's cells between them.
+`runs/mpm_lane_routed.png` shows the routed lane.*
 
-**Status: not signed off.** Both levels synthesize and place at full size with
-the real clock and meet the placed timing target; the clock tree, routing,
-GDS and the whole sign-off run are not made yet, so no miss list
-(`signoff/pending`) exists yet.
+**Status: not signed off.** Both levels are built by `make` at full size to
+routed databases, GDS and hand-off views, and a whole sign-off run of each
+level is recorded in `runs/signoff.rst`. Both verdicts are SIGNOFF OPEN:
+every miss is listed, with its figure and reason, in `signoff/pending`. The
+RTL is frozen (`runs/rtl_freeze.rst`).
 
 Targets and results
 -------------------
@@ -28,57 +29,79 @@ timing and power rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane throughput (`bench_lane_gbps`) | at least 400 Gb/s | 400 Gb/s, 0 beats over four candidates | bench `test=workload`, sign-off `bench` check |
-| Record latency, no stall | at most 12 cycles in the lane | 11 cycles in the lane, 18 port to port | bench `test=latency` |
-| Lane cells | about 72,000 (ceiling 144,000) | 67,156 at `NUM_BUCKETS` = 16 | `runs/cells.rst` |
-| Top cells, lanes apart | about 22,000 (ceiling 44,000) | 18,420 | `runs/cells.rst` |
-| Lane placed WNS at SS with OCV | no worse than -32 ps | +18.1 ps, TNS 0 | placement at `3c58901`, `runs/mpm_placed.rst` |
-| Top placed WNS at SS with OCV | no worse than -32 ps | -17.5 ps, TNS -1.5 ns | placement at `3c58901`, `runs/mpm_placed.rst` |
-| Partition utilization | 56% | 55.3% at the floorplan, 59.4% placed | floorplan check, `runs/mpm_placed.rst` |
-| SLVT share | at most 32% | lane 8.7%, top 7.0% | placement at `3c58901` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 at the top | sign-off `mutants` check, `runs/function.rst` |
-| Setup and hold, every mode and corner | met after extraction | not run | |
-| Skew | 60 ps in a partition, 120 ps across | not run | |
-| Static IR drop at virus power | 0.8% lane, 1.6% top | not run | |
+| Lane throughput (`bench_lane_gbps`) | at least 400 Gb/s | 400 Gb/s, 0 beats over four candidates | sign-off `bench`, `lane_whole5` |
+| Record latency, no stall | at most 12 cycles in the lane, 20 port to port | 11 in the lane, 18 port to port | bench `test=latency` |
+| Cells | about 310,000 placed | 371,059 standard cells routed (4 x 85,626 + 28,555), 287,620 synthesized | `runs/rtl_freeze.rst` |
+| Setup at SS with OCV, lane | met after extraction | -20.5 ps, 53 of 27,736 ends | `lane_whole5` |
+| Setup at SS with OCV, top | met after extraction | -9.4 ps, 3 of 20,403 ends | `top_whole3` |
+| Hold, every mode and corner | met | lane +5.0 ps; top met except removal in shift at FF, -4.2 ps | `lane_whole5`, `top_whole3` |
+| Skew in a partition | at most 60 ps | 38.7 ps | `lane_whole5` |
+| Skew across the hierarchy | at most 120 ps | 74.9 ps at SS | `make check-flat-timing` on both runs |
+| Flat timing, both levels | met | setup -25.0 ps, hold -24.0 ps (func, SS) | `make check-flat-timing` |
+| Static IR drop at virus power, lane | at most 0.8% | 0.48% VDD, 0.47% VSS | `lane_whole5` |
+| Static IR drop at virus power, top | at most 1.6% | 2.82% VDD, 3.32% VSS | `top_whole3` |
+| IR sum of both levels | at most 2.4% | 3.30% VDD, 3.79% VSS | `make check-ir-sum` |
+| Power at the workload (virus) | | 527.5 mW a block, 122.7 mW a lane | `top_whole3`, `lane_whole5` |
+| SLVT share | at most 32% | lane 12.3%, top 12.4% | `make check-slvt` |
+| Partition utilization | 56% | 59.1% placed (cells over the core less macros and halos), core 167.67 um square | floorplan check in CI |
+| Coverage, lines and branches | at least 90% | lane 100% / 100%, top 100% / 99.7% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | lane 90% / 90%, top 93.3% / 95% | sign-off `mutants` |
+| Router violations, DRC, LVS | none | none at both levels | `lane_whole5`, `top_whole3` |
+| Scan | chains of at most 300 flops | lane 48 x 280, top 32 chains up to 293; shift through every chain passes | `make scan-shift-lane scan-shift-top` |
+| Equivalence of the final netlists | proved | both levels proved equal to the RTL | `make eqcheck-lane eqcheck-top` |
 
 What is closed and what is open
 -------------------------------
 
-Closed: the RTL of both levels at full size with `NUM_BUCKETS` = 16; the
-eleven bench runs, passing in sign-off's bench check at both levels; mutants
-at the top; placement of both levels on their designed floorplans within the
-placed target; early sign-off of constraints and taps and the floorplan check
-on both placed designs.
+Closed: the RTL of both levels at full size, frozen; the twelve bench runs,
+which hold the review cases' tests, with coverage; both levels routed to GDS with designed
+floorplans, grids and clock trees, and the hand-off views; the lane's drop
+(0.48% against 0.8%), skew and electrical checks; hold at every corner in the
+functional mode; the scan shift, four-state reset and equivalence checks.
 
-Open:
+Open, each with its figure and reason in `signoff/pending`:
 
-- clock trees, routing, GDS and the hand-off views beyond the lane's placed
-  abstract (`make views` does not exist yet);
-- the whole sign-off run at each level, IR drop with the bumps, flat timing
-  across the hierarchy, scan shift and four-state reset simulations, and the
-  equivalence check of the flow's netlists;
-- coverage, which starts at RTL freeze;
-- five surviving mutants want better tests (`runs/function.rst`);
-- the top's output buffer needs a fence beside the `match_*` pins, and the
-  lane match port into the spine's queues is the top's worst placed path.
+- lane setup at SS (-20.5 ps): scan inputs whose 320 ps functional budget
+  leaves too little for the wire to their chains' first flops, and the rank's
+  count adders into the pick;
+- top setup at SS (-9.4 ps) on three west inputs, and reset removal in shift
+  at FF (-4.2 ps);
+- the top's drop (2.82% and 3.32% against 1.6%), worst at the one node where
+  sign-off joins each partition's whole current to the grid. Those rows start
+  with `tool:`; what stands in for them is the worst drop over the spine's own
+  pins, read from the same run's voltage table (1.91% and 2.50%), which
+  misses too, and no scripted check of our own replaces it yet. The IR sum of
+  both levels misses with it;
+- flat timing across the hierarchy (setup -25.0 ps, hold -24.0 ps at SS);
+- both whole sign-off runs read FAIL only because their checkouts lacked rows
+  that the miss list now has.
+
+Neither level is signed off.
 
 Using it
 --------
 
 The test command is `.ci/run`. It runs, on a clean checkout:
 
-- the bench, with mutants, at both levels (`make ci-function`);
-- synthesis and placement of both levels at full size, with the lane's views
-  written from its placed database (`make ci-layout`);
+- the bench, coverage and mutants at both levels (`make ci-function`);
+- both levels at full size through detailed routing to GDS, the lane with its
+  hand-off views first and the top on them (`make ci-layout`);
 - early sign-off of each placed design's constraints and taps
-  (`make ci-early`);
-- the floorplan check of both placed designs, and of a bad lane that it must
-  reject (`make ci-floorplan`, `make ci-floorplan-bad-case`).
+  (`make ci-early`) and the floorplan check of both (`make ci-floorplan`);
+- the project's own checks on the routed levels (`make ci-checks`): the SLVT
+  share, the router's violations and the final slack of each level against
+  `signoff/pending`, the scan shift through every chain and the four-state
+  reset check on the netlists, and the equivalence of each level's final
+  netlist to its RTL;
+- each of those checks on a bad input, which it must reject
+  (`make ci-bad-cases`).
 
-It ends with a line `ci: N passed, N failed`. Other targets: `make bench` runs
-every bench run in both simulators, and `make synth-lane`, `place-lane`,
-`abstract-lane`, `synth-top` and `place-top` run single stages. Results go to
-`build/`, which may be a link to a cache folder.
+It ends with a line `ci: N passed, N failed`. `make` builds both levels to GDS
+and the lane's views, `make views` adds the block's own views, and
+`make signoff` runs the whole sign-off of both levels and the checks across
+them (flat timing, the IR sum). `make ir-maps` draws both rails of both
+levels from the sign-off runs. Results go to `build/`, which may be a link to
+a cache folder.
 
 Tools
 -----
@@ -86,8 +109,9 @@ Tools
 The project needs the machine's `signoff` command, which is its sign-off, and
 the team's synthesis, place-and-route, simulation and equivalence tools, whose
 versions, commands and settings are in `tools/` (see `tools/README.rst`).
-OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD,
-Verilator and Python 3 must be installed.
+OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD and
+OpenSTA (`sta`), Verilator, ImageMagick and Python 3 with NumPy must be
+installed.
 
 Layout of the repository
 ------------------------
@@ -96,12 +120,13 @@ Layout of the repository
 |---|---|
 | `rtl/` | the RTL: `common/` (wrappers and shared blocks), `lane/`, `top/` |
 | `models/` | behavioural models of the SRAM macros and the clock-gate cell |
-| `tb/` | the reference model and the top-level testbench |
+| `tb/` | the reference model, the top-level testbench and the reset check |
 | `constraints/` | SDC of both levels, functional and shift modes |
 | `flow/` | layout settings and hooks of each level |
-| `scripts/` | the floorplan and scan check |
-| `signoff/` | the specification's limits and the sign-off configurations |
+| `scripts/` | the project's own checks and the IR maps |
+| `tests/cases/` | bad inputs that each own check must reject |
+| `signoff/` | the specification's limits, the sign-off configurations and the miss list |
 | `designs/` | the design descriptions that sign-off reads |
 | `doc/` | the plan, the interface specification, the review table, integration notes |
-| `runs/` | the run table, run records and layout pictures |
+| `runs/` | the run table, run records, sign-off figures and pictures |
 | `tools/` | everything that names the team's tools |
