@@ -503,9 +503,16 @@ seven-input and-or cells, whose pins stand too close together, many of them in
 the reserved bands where the cells have no M6 above. A repair step gives the
 cells under each violation a free site on each side, legalizes, rips up the
 nets that moved or took part and routes again; one round has cleared them in
-every run so far. Output ports that share a net with logic, as the stitched
-scan outputs do, get a buffer of their own after the repair that follows the
-tree.
+every run so far. Output ports and scan inputs that share a net with logic,
+as the stitched scan ports do, get a buffer of their own after the repair that
+follows the tree.
+
+On the partition a timing ECO follows: the routed wires are extracted, and
+setup repair may only swap cells between thresholds, which share footprint
+and pin shapes in this kit, so no wire moves; hold buffers that a swap calls
+for are placed and routed with the nets of every moved cell. The top has no
+such step, because its last misses are port paths as tight for hold as for
+setup.
 
 The partition's hand-off views come from its routed database: the LEF abstract,
 which obstructs M6 only between the reserved bands, Liberty at SS, TT and FF
