@@ -11,7 +11,7 @@ space := $(empty) $(empty)
 comma := ,
 
 .PHONY: verify-netlist-lane verify-netlist-top scan-shift-lane scan-shift-top scan-shift-bad-case \
-    reset-x reset-x-lane reset-x-top reset-x-bad-case eqcheck-lane eqcheck-top eqcheck-bad-case
+    reset-x reset-x-lane reset-x-top reset-x-bad-case equivalence-lane equivalence-top equivalence-bad-case
 
 # LAST NETLISTS
 # A level's last netlist is the final one where the flow got that far, else one written from its last database.
@@ -207,20 +207,20 @@ define eqcheck_run
 	    test $$status -eq 0
 endef
 
-eqcheck-lane: verify-netlist-lane
+equivalence-lane: verify-netlist-lane
 	$(call eqcheck_inputs,lane,$(VERIFY_DIR)/eqcheck/lane)
 	$(call eqcheck_run,$(VERIFY_DIR)/eqcheck/lane)
 
-eqcheck-top: verify-netlist-top
+equivalence-top: verify-netlist-top
 	$(call eqcheck_inputs,top,$(VERIFY_DIR)/eqcheck/top)
 	$(call eqcheck_run,$(VERIFY_DIR)/eqcheck/top)
 
 # The lane netlist with the buffer at ring_out_valid made an inverter must be found different: exit 1, not 2.
 EQCHECK_BAD_DIR := $(VERIFY_DIR)/eqcheck/bad
 
-eqcheck-bad-case: verify-netlist-lane
+equivalence-bad-case: verify-netlist-lane
 	$(call eqcheck_inputs,lane,$(EQCHECK_BAD_DIR))
-	sed -f tests/cases/eqcheck_inverted_output.sed $(EQCHECK_BAD_DIR)/in/net.v > $(EQCHECK_BAD_DIR)/in/bad.v
+	sed -f tests/cases/equivalence_inverted_output.sed $(EQCHECK_BAD_DIR)/in/net.v > $(EQCHECK_BAD_DIR)/in/bad.v
 	test "$$(diff $(EQCHECK_BAD_DIR)/in/net.v $(EQCHECK_BAD_DIR)/in/bad.v | grep -c '^>')" -eq 1 \
 	    || { echo "eqcheck_inverted_output: the rule no longer changes one gate"; exit 1; }
 	mv $(EQCHECK_BAD_DIR)/in/bad.v $(EQCHECK_BAD_DIR)/in/net.v
