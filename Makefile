@@ -44,12 +44,12 @@ ci-route-bad-case:
 
 # OWN CHECKS
 # What sign-off does not judge level by level, on the routed design, and each check's bad case, which must miss.
-NETLIST_CHECKS = scan-shift-lane scan-shift-top reset-x reset-x-lane reset-x-top eqcheck-lane eqcheck-top
+NETLIST_CHECKS = scan-shift-lane scan-shift-top reset-x reset-x-lane reset-x-top equivalence-lane equivalence-top
 
 ci-checks: check-slvt ci-route $(NETLIST_CHECKS)
 
 ci-bad-cases: check-slvt-bad-case check-ir-sum-bad-case check-flat-timing-bad-case ci-route-bad-case \
-    ci-floorplan-bad-case scan-shift-bad-case reset-x-bad-case eqcheck-bad-case
+    ci-floorplan-bad-case scan-shift-bad-case reset-x-bad-case equivalence-bad-case
 
 # SIGN-OFF
 # Both levels rebuilt to GDS, a whole sign-off run of each, the lane first, and the checks across both levels.

@@ -48,7 +48,7 @@ timing and power rest on typical-only views and are estimates.
 | Mutants | 26 of 30, 14 of 20 | lane 90% / 90%, top 93.3% / 95% | sign-off `mutants` |
 | Router violations, DRC, LVS | none | none at both levels | `lane_whole5`, `top_whole3` |
 | Scan | chains of at most 300 flops | lane 48 x 280, top 32 chains up to 293; shift through every chain passes | `make scan-shift-lane scan-shift-top` |
-| Equivalence of the final netlists | proved | both levels proved equal to the RTL | `make eqcheck-lane eqcheck-top` |
+| Equivalence of the final netlists | proved | both levels proved equal to the RTL | `make equivalence-lane equivalence-top` |
 
 What is closed and what is open
 -------------------------------
