@@ -47,5 +47,5 @@ Coverage
 Line and branch coverage of the bench with the review-case runs, as the
 sign-off ``coverage`` check measures it on the RTL: 100% of lines and 100% of
 branches in the lane, 100% of lines and 99.7% of branches at the top (runs
-``lane_whole4`` and ``top_whole2``, whose RTL is the freeze commit's). CI runs
+``lane_whole5`` and ``top_whole3``, whose RTL is the freeze commit's). CI runs
 the check at both levels.
