@@ -101,6 +101,11 @@ SPEF                       both levels, from the routed databases
 SDC                        ``func`` and ``shift`` modes (``constraints/``)
 =========================  =================================================
 
+``make check-gds`` reads the merged GDS against the routed DEFs of both
+levels. It counts the cells and SRAMs of ``mpm_lane`` by master, finds the four
+partitions where the top's DEF places them, and finds every VDD and VSS strap
+of the top on M7, M8 and M9.
+
 The IR maps of VDD and VSS at the virus load, from the sign-off runs, are in
 runs/ (``mpm_lane_ir_VDD.png`` and so on), runs/mpm_lane_power_grid.rst
 records the lane's first grid changes and runs/mpm_ir_fixes.rst the fixes at

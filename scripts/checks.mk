@@ -1,5 +1,5 @@
 .PHONY: check-slvt check-slvt-bad-case check-ir-sum check-ir-sum-bad-case check-flat-timing check-flat-timing-lane \
-    check-flat-timing-bad-case
+    check-flat-timing-bad-case check-gds check-gds-bad-case
 
 # INPUTS
 # Each check exits with 1 on a miss and 2 when it can't run, and writes to build/checks/.
@@ -144,3 +144,28 @@ ir-maps-bad-case:
 	    status=$$?; cat $(CHECKS)/ir/$$table.log; \
 	    if [ $$status -ne 2 ] || ! grep -q "^ir_map: tests/cases/$$table.csv" $(CHECKS)/ir/$$table.log; then exit 1; fi; \
 	done
+
+# MERGED GDS
+# The block's GDS against the routed DEFs of both levels: the lane's cells and SRAMs, its four placements in the top,
+# and the top's VDD and VSS straps on M7 to M9.
+GDS_BLOCK ?= $(BUILD)/mpm/views/mpm.gds
+GDS_TOP_DEF ?= $(TOP_ROUTED)/6_final.def
+GDS_LANE_DEF ?= $(LANE_ROUTED)/6_final.def
+
+check-gds:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; python3 scripts/check_gds.py $(GDS_BLOCK) $(GDS_TOP_DEF) $(GDS_LANE_DEF) | tee $(CHECKS)/gds.log
+
+# Copies of both DEFs with one lane cell changed, u_lane2 turned and one M8 strap widened must give a miss for each.
+# The case reads the block's GDS and both routed DEFs, which a clean checkout lacks, so it is not among CI's bad cases.
+GDS_BAD = $(CHECKS)/gds_bad
+check-gds-bad-case:
+	@mkdir -p $(GDS_BAD)
+	sed -f tests/cases/gds_bad_top.sed $(GDS_TOP_DEF) > $(GDS_BAD)/top.def
+	sed -f tests/cases/gds_bad_lane.sed $(GDS_LANE_DEF) > $(GDS_BAD)/lane.def
+	python3 scripts/check_gds.py $(GDS_BLOCK) $(GDS_BAD)/top.def $(GDS_BAD)/lane.def > $(GDS_BAD)/check.log; \
+	    status=$$?; cat $(GDS_BAD)/check.log; test $$status -eq 1
+	for miss in 'mpm_lane holds .* DECAPx6_ASAP7_75t_R' 'u_lane2 should be' 'VDD M8 wire'; do \
+	    grep -q "^MISS: $$miss" $(GDS_BAD)/check.log || { echo "check-gds-bad-case: no miss for $$miss"; exit 1; }; \
+	done
+
