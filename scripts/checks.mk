@@ -1,5 +1,5 @@
 .PHONY: check-slvt check-slvt-bad-case check-ir-sum check-ir-sum-bad-case check-flat-timing check-flat-timing-lane \
-    check-flat-timing-bad-case check-gds check-gds-bad-case
+    check-flat-timing-bad-case check-gds check-gds-bad-case gds-picture
 
 # INPUTS
 # Each check exits with 1 on a miss and 2 when it can't run, and writes to build/checks/.
@@ -169,3 +169,10 @@ check-gds-bad-case:
 	    grep -q "^MISS: $$miss" $(GDS_BAD)/check.log || { echo "check-gds-bad-case: no miss for $$miss"; exit 1; }; \
 	done
 
+# LAYOUT PICTURE
+# The merged GDS with the partitions' cells, SRAMs and M4 wiring. It is drawn at three times the final width and
+# scaled down, which blends wires finer than a pixel with the cells below.
+gds-picture:
+	@mkdir -p $(CHECKS)
+	python3 scripts/gds_picture.py $(GDS_BLOCK) $(CHECKS)/mpm_layout.png
+	convert $(CHECKS)/mpm_layout.png -filter box -resize 900x -colors 16 +dither PNG8:runs/mpm_layout.png

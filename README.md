@@ -14,7 +14,9 @@ records. Tables load over a daisy-chained register ring on a 250 MHz clock.
 *The routed block (419.6 x 351.5 um): four lane partitions mirrored around the
 spine, the rule SRAMs at mid-height, the spine's cells between them.
 `runs/mpm_lane_routed.png` shows the routed lane's cells, its six SRAMs and the
-reserved M6 bands.*
+reserved M6 bands. `runs/mpm_layout.png`, drawn from the merged GDS by
+`make gds-picture`, shows the block with what each partition holds: its cells
+(LVT green, SLVT red), M4 wiring and SRAM outlines.*
 
 **Status: the block is not signed off yet.** The lane reads SIGNOFF PASS
 (`lane_whole12`). The top's whole run `top_whole7` passed 28 checks, its
