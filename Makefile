@@ -53,7 +53,8 @@ ci-bad-cases: check-slvt-bad-case check-ir-sum-bad-case check-flat-timing-bad-ca
     ir-pads-bad-case
 
 # SIGN-OFF
-# Both levels rebuilt to GDS, a whole sign-off run of each, the lane first, and the checks across both levels.
+# Both levels rebuilt to GDS with their views, a whole sign-off run of each, the lane first, the checks across both
+# levels and the merged GDS.
 # Every step runs, and the target fails if any failed.
 signoff:
 	$(MAKE) --no-print-directory layout
@@ -61,7 +62,8 @@ signoff:
 	status=0; \
 	signoff run signoff/mpm_lane.toml || status=1; \
 	signoff run signoff/mpm.toml || status=1; \
-	$(MAKE) --no-print-directory -k check-slvt check-ir-sum check-flat-timing ci-floorplan ci-route $(NETLIST_CHECKS) \
+	$(MAKE) --no-print-directory -k check-slvt check-ir-sum check-flat-timing ci-floorplan ci-route check-gds \
+	    $(NETLIST_CHECKS) \
 	    || status=1; \
 	exit $$status
 
