@@ -1,110 +1,377 @@
 Llanberis-MPM integration notes
 ===============================
 
-Llanberis-MPM is a hard block of 419.6 x 351.5 um in ASAP7 that scans four
+Llanberis-MPM is a hard block of 419.634 x 351.540 um in ASAP7 that scans four
 reassembled byte streams at 400 Gb/s each and emits one 64-bit match record a
-cycle. The chip carries two copies, one per traffic direction. Its ports,
-tables and ring words are specified in the Llanberis-MPM interface, and its
-structure and floorplan in the Llanberis-MPM plan.
+cycle. The chip carries two copies, one per traffic direction, on one table
+ring. Ports, tables and ring words are specified in the Llanberis-MPM
+interface, and the structure, floorplan, clocks and power grid in the
+Llanberis-MPM plan.
 
-What the block needs
---------------------
+The views and every figure read from them come from a build of a clean
+checkout, recorded as layouts ``lane_full20`` (the partition) and
+``top_full26`` (the block). Power and drop come from the last whole sign-off
+runs, ``lane_whole12`` and ``top_whole7``, on layouts ``lane_full19`` and
+``top_full25`` of the same design files. No whole run is recorded on
+``lane_full20`` and ``top_full26`` yet. Figures marked (est.) rest on the
+kit's typical-only SRAM models or on the specification's estimated SRAM loads.
 
-- ``clk`` at 1.5625 GHz (0.640 ns) and ``ring_clk`` at 250 MHz (4.0 ns), with
-  no phase relation between them. Both run at 100 MHz in scan shift.
-- ``rst_n`` and ``ring_rst_n``, active low and asynchronous. Either may be
-  asserted alone or with the other, in any order and at any phase of either
-  clock, and each must stay low for at least 16 ns. ``lane_ready`` rises at
-  the earliest 8 cycles after ``rst_n`` rises.
-- ``test_mode`` and ``scan_en`` held low in functional use and high in scan
-  shift. They are static, and the block's constraints hold them by case
-  analysis in each mode.
-- Lane inputs and ``ring_in_*`` driven on the west edge by a cell at least as
-  strong as BUFx4, placed at the pin. These wires cross 165 um of a hard
-  partition on M6 where no repeater can stand, so the chip's driver is the only
-  one before the spine. Outputs drive at most 10 fF.
-- The west edge faces the reassembly buffers, and the east edge at mid-height
-  faces the verify engines.
-- VDD and VSS at 0.70 V nominal, through bumps at 50 um pitch in a VDD/VSS
-  checkerboard over the whole block, each landing on the block's M9 under a
-  20 um pad. The block's M8 and M9 are meshes of 2.0 um straps, VDD and VSS
-  alternating every 3 um, and the chip's top metal must reach them over those
-  pads. The block uses every layer up to M9, so no chip signal may cross it.
-- The power figures are the sign-off runs' at the typical corner under the
-  power-virus load: 120.9 mW a lane and 521.0 mW a copy of the block
-  (lane_whole12, top_whole7), with the SRAMs at the specification's estimated
-  loads.
-- The lane partition's supply pins are pads on its M6 straps every 2.7 um a
-  rail, under the top's M7 straps, which are symmetric about the block's
-  centre line; the top's grid step stops if a pad of any copy misses.
+Outline and layers
+------------------
+
+The block is four ``mpm_lane`` partitions of 169.83 um square, mirrored 2x2
+around a spine of 79.974 um, with an 11.88 um channel between the north and
+south pairs. The origin is the south-west corner.
+
+=======  ===================================================================
+Layer    Use
+=======  ===================================================================
+M1, M2   cell rails and signals
+M3, M4   signals, the partitions' pins on M4, and the ``ring_out_*`` pins.
+         The SRAMs obstruct M1 to M4.
+M5       signals, clock, supply straps and the north and south pins
+M6       signals, clock, supply straps, the partitions' supply pads and the
+         west and ``match_*`` pins. A third of each partition's tracks lie in
+         eight reserved bands that carry the spine's wires across it.
+M7       the spine's signals over the whole block, and VDD and VSS straps
+         0.544 um wide every 2.7 um a rail
+M8       power mesh of 2.0 um straps, VDD and VSS alternating every 3 um
+M9       power mesh as M8, vertical, and the block's supply pins
+=======  ===================================================================
+
+The partitions route signals on M2 to M6 and the spine on M2 to M7. No layer
+is left free. The abstract obstructs M1 to M9 over the whole outline, so no
+chip wire crosses the block, and the chip reaches it through the pins on its
+edges and the bumps on M9.
 
 Pins
 ----
 
-==========================================  ===========================================
-Pins                                        Place
-==========================================  ===========================================
-``lane_*`` (1,096), ``ring_in_*`` (65)      west edge, on M6 in the reserved bands
-``match_*`` (66), ``ring_out_*`` (65)       east edge, within 12 um at mid-height
-clocks, resets, ``test_mode``, ``scan_en``  north and south edges of the spine
-``scan_in``, ``scan_out``                   north and south edges of the spine
-==========================================  ===========================================
+The west edge faces the reassembly buffers and the east edge, at mid-height,
+the verify engines. Positions are from the abstract of ``top_full26``, and
+every pin is 0.256 um long, at the outline.
 
-There is one ``scan_in`` and one ``scan_out`` for each chain, four times the
-lane's chain count plus the top's. The first synthesis fixes the count, and
-runs/ records it.
+=================================================  =====  =====  ==================================
+Pins                                               Edge   Layer  Place (um)
+=================================================  =====  =====  ==================================
+``lane_valid``, ``lane_ready``, ``lane_data``,     west   M6     y 7.2 to 344.3, in the bands of the
+``lane_side``                                                    west partitions, each at the height
+                                                                 of the partition pin it serves
+``ring_in_valid``, ``ring_in_data``                west   M6     y 188.8 to 194.6
+``match_valid``, ``match_ready``, ``match_data``   east   M6     y 170.4 to 181.1, in the channel
+``ring_out_valid``, ``ring_out_data``              east   M4     y 170.4 to 181.1, in the channel
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``     north  M5     x 197.3 to 222.3, ``clk`` at 210.16
+``ring_clk``, ``ring_rst_n``                       south  M5     ``ring_clk`` at 210.20,
+                                                                 ``ring_rst_n`` at 197.34
+scan ports of lanes 0 and 2                        north  M5     x 170.5 to 195.9 and 223.8 to 249.2
+scan ports of lanes 1 and 3                        south  M5     x 170.5 to 195.9 and 223.8 to 249.2
+scan ports of the top's chains                     both   M5     x 198.1 to 222.3, even chains north
+=================================================  =====  =====  ==================================
 
-Port timing
------------
+Ports and budgets
+-----------------
 
-Budgets count from the mean clock arrival at the block's registers. The timing
-views give the block's clock insertion delay, which the chip's tree balances
-against. Every input has a hold budget of 0 ps, so inputs may change at the
-clock edge.
+Every budget is the time outside the block, counted from the mean arrival of
+the port's clock at the block's registers (see Clock insertion). Each side
+takes its own 20 ps of setup uncertainty. The minimum budget of every timed
+port is 0 ps, so an input may change right at the mean arrival, and an output
+changes no earlier than it. The inside shares are derived in the
+Llanberis-MPM plan, Timing budgets.
 
-==============================================  ==============  =========================
-Ports                                           Clock           Time outside the block
-==============================================  ==============  =========================
-``lane_valid``, ``lane_data``, ``lane_side``    ``clk``         260 ps
-``lane_ready``                                  ``clk``         260 ps
-``match_valid``, ``match_data``                 ``clk``         350 ps
-``match_ready``                                 ``clk``         350 ps
-``ring_in_*``, ``ring_out_*``                   ``ring_clk``    1.8 ns
-``scan_in``, ``scan_out``                       shift, 10 ns    4 ns
-==============================================  ==============  =========================
+================================================  ====  =====  ============  ==========  =====
+Ports                                             Dir   Pins   Clock         Functional  Shift
+================================================  ====  =====  ============  ==========  =====
+``lane_valid``, ``lane_data``, ``lane_side``      in    1,092  ``clk``       260 ps      4 ns
+``lane_ready``                                    out   4      ``clk``       260 ps      4 ns
+``match_ready``                                   in    1      ``clk``       350 ps      4 ns
+``match_valid``, ``match_data``                   out   65     ``clk``       350 ps      4 ns
+``ring_in_valid``, ``ring_in_data``               in    65     ``ring_clk``  1.8 ns      4 ns
+``ring_out_valid``, ``ring_out_data``             out   65     ``ring_clk``  1.8 ns      4 ns
+``scan_in``, ``scan_out``, chains 0 to 221        both  444    ``clk``       100 ps      4 ns
+``scan_in``, ``scan_out``, chains 222 and 223     both  4      ``ring_clk``  100 ps      4 ns
+``rst_n``, ``ring_rst_n``                         in    2      ``clk``       async       4 ns
+================================================  ====  =====  ============  ==========  =====
 
-In functional use the scan ports are idle; the block times them with a
-token 100 ps outside.
+- The constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every
+  output with 10 fF. The lane inputs and ``ring_in_*`` cross 169.8 um of a west
+  partition on M6, where no repeater can stand, so the chip's driver at the
+  pin must be at least as strong as BUFx4.
+- ``lane_ready`` and ``match_valid`` come straight from registers.
+  ``match_ready`` reaches the output buffer's load enables in the same cycle.
+- The scan ports are idle in functional use. They get a token 100 ps there
+  because sign-off takes no budget of 0 on a timed port.
+- In functional use the resets are asynchronous and need no timing outside.
+  In shift ``test_mode`` hands them straight to the logic, and they are timed
+  against ``clk``.
+- Each ring budget assumes a register on the chip's side. Joined pin to pin,
+  ``ring_out_*`` of one copy to ``ring_in_*`` of the other, the two budgets
+  leave 2 x 2.18 ns inside for a 4 ns cycle, so the chip times that path with
+  both copies' views.
 
-``lane_ready`` and ``match_valid`` come straight from registers.
-``match_ready`` may change in any cycle and reaches the block's output buffer
-in the same cycle.
+Clock insertion
+---------------
+
+Figures are for the rising edge, from an ideal edge at the pin. The views of
+``top_full26`` on ``lane_full20`` state the earliest and latest sink as
+``min_clock_tree_path`` and ``max_clock_tree_path``. We measured the arrival at
+every flop and SRAM clock pin with both levels flat, midway between early and
+late as the port budgets take it, with sta on the routed netlists and
+extraction of the same layouts (``make clock-insertion``). The port budgets
+count from the mean over the spine's flops, which the tree balances to the
+partitions' mean (the Llanberis-MPM plan, Clock trees).
+
+============  ======  =============  =============  ===============  ==========  ==========
+Clock         Corner  View earliest  View latest    Flops            Flops mean  Spine mean
+============  ======  =============  =============  ===============  ==========  ==========
+``clk``       SS      385.6 (est.)   503.5 (est.)   453.9 to 500.7   469.3       468.2
+``clk``       TT      294.6 (est.)   374.3 (est.)   340.0 to 377.4   353.0       347.8
+``clk``       FF      242.1 (est.)   300.1 (est.)   271.6 to 310.2   287.0       279.1
+``ring_clk``  SS      306.7          329.8          314.2 to 323.8   318.5       318.5
+``ring_clk``  TT      229.5          249.7          234.4 to 245.4   239.5       239.5
+``ring_clk``  FF      186.0          203.8          189.6 to 200.6   194.7       194.7
+============  ======  =============  =============  ===============  ==========  ==========
+
+All figures are in ps.
+
+- Each figure is the same in both modes. The clock path has no multiplexer,
+  ``test_mode`` only selects the reset synchronizers' bypass, and ``scan_en``
+  opens each clock gate through its test enable without changing the cells on
+  the path. The shift sessions gave the functional figures at every corner.
+  The timer passes no clock through a gate whose test enable is held at 1, so
+  they leave ``scan_en`` free, as the flat timing check does. The views are
+  written in the functional mode only.
+- Both ``clk`` figures of the view are SRAM clock pins and rest on the SRAMs'
+  typical-only view (est.). The earliest is a partition's literal SRAM,
+  through the partition view's ``min_clock_tree_path``, and the latest is the
+  rule SRAM ``u_lookup.u_rule_ram1``. The partition's view gives its flops'
+  mean as its ``max_clock_tree_path``, so the block's view does not show the
+  partitions' latest SRAM clock pins. The 26 SRAM clock pins span 394.1 to
+  553.0 ps at SS, 300.2 to 418.1 ps at TT and 246.3 to 342.3 ps at FF.
+- The chip's registers that face these ports belong at the spine mean. A
+  chip that balances them to the view's ``max_clock_tree_path`` places them
+  35.3 ps (SS) after it, and the input budgets do not allow for that.
+- A slower edge at the pin adds about 11 ps (SS), 9 ps (TT) and 7 ps (FF) at
+  40 ps of transition. The views hold the full tables and the falling edge.
+- The partition's own views give 217.9 ps (est.) and 306.6 ps at SS,
+  165.1 ps (est.) and 227.8 ps at TT, 135.5 ps (est.) and 183.8 ps at FF, as
+  earliest sink and flops' mean.
+
+Resets
+------
+
+Both resets are active low and asynchronous, and each is synchronized into
+both clocks inside the block. What each clears and the order of events are
+specified in the Llanberis-MPM interface, Resets.
+
+==============  ===============================  =======  ===========================================
+Reset           Clears                           Low for  After release
+==============  ===============================  =======  ===========================================
+``rst_n``       lanes and spine, both ring       16 ns    ``lane_ready`` rises 8 or more ``clk``
+                FIFOs. Ring words pass round              cycles later, and the first beat offered
+                the core.                                 then is taken.
+``ring_rst_n``  ring ports and both ring         16 ns    ring words are taken again six ring cycles
+                FIFOs. The lanes keep matching.           later.
+==============  ===============================  =======  ===========================================
+
+- Either reset may be asserted alone or with the other, and released before,
+  after or with it, at any phase of either clock. The 16 ns (four ring
+  cycles) cover every order with both clocks running, since the logic behind
+  the synchronizers counts clock edges.
+- A ring word that arrives within six ring cycles of either pin falling or
+  rising may be lost, so the chip sends its first word six ring cycles after
+  the later release.
+- On the chip's ring, a core reset of one copy leaves the ring working for the
+  other, and a ring reset of one copy drops every word in its FIFOs, those for
+  the other copy included.
+
+Modes and test
+--------------
+
+=========  =============  ===========  ==============================  ===============================
+Mode       ``test_mode``  ``scan_en``  ``clk`` and ``ring_clk``        Constraints
+=========  =============  ===========  ==============================  ===============================
+func       0              0            1.5625 GHz and 250 MHz,         ``constraints/mpm.sdc``
+                                       asynchronous
+shift      1              1            100 MHz each                    ``constraints/mpm_shift.sdc``
+=========  =============  ===========  ==============================  ===============================
+
+Both pins are static within a mode and held there by case analysis, so no
+path from them is timed and they change only between modes. With
+``test_mode`` high the reset synchronizers are bypassed, and with ``scan_en``
+high every flop takes its scan input and every clock gate is open.
+
+Every flop but the eight clearing flops of the reset synchronizers is on a
+chain, 62,994 in 224 chains. Lane ``i`` has ``scan_in`` and ``scan_out`` bits
+48i to 48i+47. We traced the lengths on the netlists of ``top_full26`` and
+``lane_full20`` with scripts/scan_chains.tcl, as the scan shift check does,
+and the lane's count is recorded in runs/cells.rst.
+
+=========================  ===================  ============  ====================
+Chains                     Bits                 Clock         Flops a chain
+=========================  ===================  ============  ====================
+lanes 0 to 3               0 to 191             ``clk``       280
+top                        192 to 221           ``clk``       266 (192), 293
+top                        222, 223             ``ring_clk``  236, 235
+=========================  ===================  ============  ====================
+
+A load of the longest chain takes 293 shift cycles, 2.93 us. Thirty of the
+top's chains (193 to 221 and 223) give their input back inverted.
+
+Memory BIST runs at speed in the functional mode and is started and read over
+the ring. A write of 1 to control register 1 (table 3, index 1) starts it, by
+broadcast (op 3) in the lanes and by an addressed write to hop 4 in the top.
+Register 1 then reads ``done`` and ``fail`` and a fail bit for each SRAM. A
+literal copy takes about 2,600 cycles and a rule SRAM about 20,500, after
+the top has waited at least 2,048 cycles for the lanes and its queues to
+drain. BIST is offline and leaves the tables to be reloaded (the
+Llanberis-MPM interface, Memory BIST).
+
+The ring with two copies
+------------------------
+
+Each copy is five ring nodes, lanes 0 to 3 at hops 0 to 3 and the top at hop
+4. The chip chains the copies, ``ring_out_*`` of the first to ``ring_in_*`` of
+the second, so its ring has ten nodes, and a word for a node of the second
+copy carries that node's number plus five (hops 5 to 9). The hop field has
+four bits.
+
+- A broadcast (op 3) is executed by every lane that it passes, the eight
+  lanes of both copies. Lane tables that differ between the two directions are
+  written with addressed writes to hops 0 to 3 and 5 to 8.
+- Rule tables and control registers of the tops are at hops 4 and 9.
+- While one copy's core is in reset, words pass round it, and a word
+  addressed to it leaves untaken with bit 2 of its op set (the Llanberis-MPM
+  interface, The ring).
+
+Power and supply
+----------------
+
+The bench's workload run (``test=workload``) is the power-virus load: full rate
+into all four lanes with four near-miss literals planted in every beat, so
+that every confirm slot fires. Power at the workload and at the virus load are
+therefore one figure. Sign-off measures it at the typical corner, 0.70 V and
+25 C, with the SRAMs at the specification's loads of 6 mW (256x128), 3 mW
+(128x64) and 5 mW (2048x39). The Liberty views carry no power.
+
+====================  ============  =================  ===========
+Figure                Lane          Block              Two copies
+====================  ============  =================  ===========
+Virus power           120.9 mW      521.0 mW           1,042 mW
+1.25 times virus      151.1 mW      651.2 mW           1,302 mW
+Current a rail        172.7 mA      744 mA             1,488 mA
+At 1.25 times         215.8 mA      930 mA             1,861 mA
+====================  ============  =================  ===========
+
+The lane's figure is from ``lane_whole12``, and the block's from
+``top_whole7``, which counts each partition at that figure. All rest on the
+estimated SRAM loads (est.).
+
+The block takes its supply from bumps at 50 um pitch, 8 columns by 7 rows,
+28 a rail, in a VDD/VSS checkerboard centred on the outline. Bump ``(i, j)``
+stands at x = 34.817 + 50i um and y = 25.770 + 50j um, and is VDD where
+``i + j`` is even, so the south-west bump is VDD. Each feeds the three M9
+straps of its rail under its 20 um pad. The M9 straps are 2.0 um wide, VSS
+centred at 1.5 um plus multiples of 6 um from the west edge and VDD at
+4.5 um, 70 of each. A pad lies over straps of both rails, so its connection
+down to M9 must touch only the three of its own. A copy placed MY or R180
+turns the pattern into its complement, VDD where ``i + j`` is odd, while R0
+and MX keep it.
+
+The drop figures rest on these assumptions:
+
+- Each bump is an ideal source at 0.70 V, feeding each of its three straps at
+  the pad's centre and 8 um above and below it (``flow/mpm/bumps.toml``,
+  written by ``flow/mpm/bumps.py``). The package, the bumps and anything of
+  the chip above M9 are not in the figures.
+- The limit is 3% at 1.25 times virus power. Static drop is linear in
+  current, so sign-off judges 2.4% at virus power, split into 0.8% for the
+  partition and 1.6% for the top (the Llanberis-MPM plan, Power grid and IR).
+- The top's run joins each partition's whole current to one node at its
+  supply pads. ``make ir-pads`` gives each pad the power of the partition's
+  cells nearest to it instead.
+
+==========================================  ======  ===============  ===============  ===================
+Level                                       Limit   VDD              VSS              Run
+==========================================  ======  ===============  ===============  ===================
+Partition                                   0.8%    0.47%, 3.29 mV   0.43%, 3.03 mV   ``lane_whole12``
+Top                                         1.6%    0.82%, 5.77 mV   0.72%, 5.04 mV   ``top_whole7``
+Sum at virus power                          2.4%    1.29%            1.15%            both
+Sum at 1.25 times virus power               3%      1.61%            1.44%            both
+Top, each partition's current at its pads   1.6%    1.41%            1.28%            ``top_full25``
+==========================================  ======  ===============  ===============  ===================
+
+Every drop figure rests on the estimated SRAM loads (est.), and the pads'
+figure is an estimate of our own beside sign-off's. The IR maps of both rails
+at both levels are in runs/, and runs/mpm_ir_fixes.rst records each fix with
+its drop and the slack near it.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into
-``build/mpm/views/`` (the block) and ``build/mpm_lane/views/`` (the partition).
-The Liberty views are written one corner a session, from constraints without
-the driving cell, with the routed design's extraction.
+``make views`` writes both levels' views from their routed databases. The
+Liberty views are written one corner a session from the functional
+constraints without drivers and derates, which the chip applies itself, and
+every corner's session reads the SRAMs' typical-only view, so they are marked
+(est.). Only the functional mode is in the views. The shift constraints are
+``constraints/mpm_shift.sdc``. The SRAMs' own LEF and Liberty are the kit's
+(``fakeram7_2048x39``, ``fakeram_256x128``, ``fakeregfile_128x64``) and are
+not copied.
 
-=========================  =================================================
-View                       Contents
-=========================  =================================================
-GDS                        ``mpm_lane``, and ``mpm`` with the four partitions
-                           merged
-LEF                        both levels, the lane's obstructing M6 only outside
-                           the reserved bands
-Liberty                    timing models at SS, TT and FF
-Netlist                    both levels, after routing
-SPEF                       both levels, from the routed databases
-SDC                        ``func`` and ``shift`` modes (``constraints/``)
-=========================  =================================================
+``build/mpm/views/``, the block, from ``top_full26`` on the views of
+``lane_full20``:
 
-The IR maps of VDD and VSS at the virus load, from the sign-off runs, are in
-runs/ (``mpm_lane_ir_VDD.png`` and so on), runs/mpm_lane_power_grid.rst
-records the lane's first grid changes and runs/mpm_ir_fixes.rst the fixes at
-both levels, each with its drop and the slack near it.
+==================================  ============================================  ===================
+File                                Use                                           Corner
+==================================  ============================================  ===================
+``mpm.gds``                         layout for the chip's GDS, with the layout    none
+                                    of ``lane_full20`` merged in at the four
+                                    partitions
+``mpm.lef``                         abstract for floorplan and routing, with the  none
+                                    supply pins (the chip connects on M9) and
+                                    M1 to M9 obstructed
+``mpm_slow.lib`` (est.)             timing model for setup                        SS, 0.63 V, 100 C
+``mpm_typical.lib`` (est.)          timing model                                  TT, 0.70 V, 25 C
+``mpm_fast.lib`` (est.)             timing model for hold                         FF, 0.77 V, 0 C
+``mpm.v``                           routed netlist of the top, with the           none
+                                    partitions as ``mpm_lane`` instances
+``mpm.spef``                        the top's extracted wires, for flat timing    one extraction
+``mpm.sdc``                         the functional constraints as the flow last   any
+                                    applied them, each budget on its reference
+                                    register
+``mpm_lane.v``, ``mpm_lane.spef``,   copies of the partition's, so that the        as below
+``mpm_lane.sdc``                    folder holds all of flat timing
+``slow.log``, ``typical.log``,      the sessions that wrote the Liberty views     one each
+``fast.log``
+==================================  ============================================  ===================
+
+``build/mpm_lane/views/``, the partition, from ``lane_full20``:
+
+=================================  ============================================  ===================
+File                               Use                                           Corner
+=================================  ============================================  ===================
+``mpm_lane.gds``                   the partition's layout, which ``mpm.gds``      none
+                                   holds
+``mpm_lane.lef``                   abstract, M6 obstructed only between the      none
+                                   reserved bands, 1,575 supply pads a rail
+                                   on M6
+``mpm_lane_slow.lib`` (est.)       timing model, ``max_clock_tree_path`` at the  SS, 0.63 V, 100 C
+                                   registers' mean arrival
+``mpm_lane_typical.lib`` (est.)    as above                                      TT, 0.70 V, 25 C
+``mpm_lane_fast.lib`` (est.)       as above                                      FF, 0.77 V, 0 C
+``mpm_lane.v``                     routed netlist                                none
+``mpm_lane.spef``                  extracted wires                               one extraction
+``mpm_lane.sdc``                   the functional constraints as the flow last   any
+                                   applied them
+``mpm_lane.def``                   the routed layout in DEF                      none
+``slow.log``, ``typical.log``,     the sessions that wrote the Liberty views     one each
+``fast.log``
+=================================  ============================================  ===================
+
+The 26 SRAMs are empty cells in both GDS files, because the kit has no SRAM
+layout. The chip puts the memories' layout under the same cell names.
+
+``make check-gds`` checks the merged GDS for the partitions' cells and the
+top's straps.
 
 Bringing the block up
 ---------------------
@@ -112,7 +379,8 @@ Bringing the block up
 The ring has no flow control. A word may enter in every ring cycle, and each
 word leaves ``ring_out_*`` once and in order unless a reset drops it. A read's
 answer leaves in its own word with ``taken`` set. The sequence below uses the
-ops, tables and registers of the Llanberis-MPM interface, The ring.
+ops, tables and registers of the Llanberis-MPM interface, The ring, and the
+hops of the first copy. The second copy's are five higher.
 
 #. Hold both resets low for at least 16 ns and release them. Masks, settings
    and tables valid are then 0 in every node, and SRAM contents are unknown.
@@ -131,9 +399,10 @@ ops, tables and registers of the Llanberis-MPM interface, The ring.
 #. Set tables valid in the top (hop 4), then in every lane by broadcast, so no
    lane record is dropped by the top once the lanes emit.
 
-A full load is about 9,300 words, about 37 us at one word a ring cycle. Mask
-and setting changes of several words are not atomic, so tables are best
-changed with tables valid at 0.
+A full load is about 9,300 words, about 37 us at one word a ring cycle. A
+broadcast loads both copies' lanes at once, so two copies with the same tables
+take about 17,500 words. Mask and setting changes of several words are not
+atomic, so tables are best changed with tables valid at 0.
 
 Known limits
 ------------
@@ -152,6 +421,9 @@ Known limits
   transfer.
 - A reset drops the beats, records and ring words in flight. BIST is offline
   and needs a reload afterwards.
+- Scan capture (``test_mode`` high, ``scan_en`` low) is not a mode of the
+  constraints, so capture is timed only as far as the functional mode covers
+  it.
 - SRAM timing and power rest on the kit's typical-only models with a 10%
   derate and are estimates.
 - The block is not signed off yet. Measured figures are kept in runs/.

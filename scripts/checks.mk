@@ -144,3 +144,22 @@ ir-maps-bad-case:
 	    status=$$?; cat $(CHECKS)/ir/$$table.log; \
 	    if [ $$status -ne 2 ] || ! grep -q "^ir_map: tests/cases/$$table.csv" $(CHECKS)/ir/$$table.log; then exit 1; fi; \
 	done
+
+# CLOCK INSERTION
+# The block's clock arrival at its flops and SRAMs, both levels flat, in each mode and corner, for the integration
+# notes. The views' own min_clock_tree_path and max_clock_tree_path stand in their Liberty files.
+INSERTION_MODES ?= func shift
+INSERTION_CORNERS ?= SS TT FF
+
+.PHONY: clock-insertion
+clock-insertion:
+	@mkdir -p $(CHECKS)/clock_insertion
+	@for mode in $(INSERTION_MODES); do \
+	    for corner in $(INSERTION_CORNERS); do \
+	        log=$(CHECKS)/clock_insertion/$$mode-$$corner.log; \
+	        INSERTION_MODE=$$mode INSERTION_CORNER=$$corner \
+	        INSERTION_TOP_ROUTED=$(TOP_ROUTED) INSERTION_LANE_ROUTED=$(LANE_ROUTED) \
+	            sta -no_splash -exit scripts/clock_insertion.tcl > $$log 2>&1 || { tail -3 $$log; exit 2; }; \
+	        sed -n '/^mpm, /,$$p' $$log; \
+	    done; \
+	done
