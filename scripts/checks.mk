@@ -176,3 +176,22 @@ gds-picture:
 	@mkdir -p $(CHECKS)
 	python3 scripts/gds_picture.py $(GDS_BLOCK) $(CHECKS)/mpm_layout.png
 	convert $(CHECKS)/mpm_layout.png -filter box -resize 900x -colors 16 +dither PNG8:runs/mpm_layout.png
+
+# CLOCK INSERTION
+# The block's clock arrival at its flops and SRAMs, both levels flat, in each mode and corner, for the integration
+# notes. The views' own min_clock_tree_path and max_clock_tree_path stand in their Liberty files.
+INSERTION_MODES ?= func shift
+INSERTION_CORNERS ?= SS TT FF
+
+.PHONY: clock-insertion
+clock-insertion:
+	@mkdir -p $(CHECKS)/clock_insertion
+	@for mode in $(INSERTION_MODES); do \
+	    for corner in $(INSERTION_CORNERS); do \
+	        log=$(CHECKS)/clock_insertion/$$mode-$$corner.log; \
+	        INSERTION_MODE=$$mode INSERTION_CORNER=$$corner \
+	        INSERTION_TOP_ROUTED=$(TOP_ROUTED) INSERTION_LANE_ROUTED=$(LANE_ROUTED) \
+	            sta -no_splash -exit scripts/clock_insertion.tcl > $$log 2>&1 || { tail -3 $$log; exit 2; }; \
+	        sed -n '/^mpm, /,$$p' $$log; \
+	    done; \
+	done
