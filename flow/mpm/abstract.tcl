@@ -12,6 +12,10 @@ unset_timing_derate
 read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name mpm_$::env(VIEW_CORNER) -cell_name mpm $::env(VIEW_DIR)/mpm_$::env(VIEW_CORNER).lib
 
+# CLOCK INSERTION
+source [file join [file dirname [info script]] .. common abstract.tcl]
+view_clock_at_mean $::env(VIEW_DIR)/mpm_$::env(VIEW_CORNER).lib
+
 # ABSTRACT
 if {$::env(VIEW_CORNER) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/mpm.lef

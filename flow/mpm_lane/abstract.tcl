@@ -20,47 +20,9 @@ if {$routed} {
 write_timing_model -library_name mpm_lane_$::env(VIEW_CORNER) -cell_name mpm_lane $::env(VIEW_DIR)/mpm_lane_$::env(VIEW_CORNER).lib
 
 # CLOCK INSERTION
-# The top's tree balances the spine's registers to each partition's clock pin plus the view's max_clock_tree_path.
-# As written, that is the partition's latest clock sink, about 45 ps after the mean of its registers at SS, while
-# both levels count their port budgets from the mean. The routed view therefore gives the mean arrival at the
-# partition's registers there, rise and fall, with the table's slew dependence kept.
 if {$routed} {
-    set registers 0
-    set rise_sum 0.0
-    set fall_sum 0.0
-    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
-        if {![get_property $pin is_clock]} continue
-        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        set rise_sum [expr {$rise_sum + [get_property $pin arrival_max_rise]}]
-        set fall_sum [expr {$fall_sum + [get_property $pin arrival_max_fall]}]
-        incr registers
-    }
-    # The falling edge comes half a period after the rising one.
-    set mean(rise) [expr {$rise_sum / $registers}]
-    set mean(fall) [expr {$fall_sum / $registers - [get_property [get_clocks clk] period] / 2}]
-
-    set lib $::env(VIEW_DIR)/mpm_lane_$::env(VIEW_CORNER).lib
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    set start [string first "timing_type : max_clock_tree_path;" $text]
-    if {$start < 0} {
-        error "no max_clock_tree_path in $lib"
-    }
-    foreach edge {rise fall} {
-        set pattern [string map [list EDGE $edge] {cell_EDGE\([^)]*\) \{\s*values\("([^"]*)"\);}]
-        if {![regexp -start $start -indices $pattern $text match values]} {
-            error "no cell_$edge table of max_clock_tree_path in $lib"
-        }
-        set old [split [string range $text {*}$values] ,]
-        set shift [expr {$mean($edge) - [lindex $old 0]}]
-        set new [join [lmap value $old {format %.2f [expr {$value + $shift}]}] ,]
-        set text [string replace $text {*}$values $new]
-        puts "max_clock_tree_path $edge: [lindex $old 0] -> [format %.2f $mean($edge)] ps, mean of $registers registers"
-    }
-    set file [open $lib w]
-    puts -nonewline $file $text
-    close $file
+    source [file join [file dirname [info script]] .. common abstract.tcl]
+    view_clock_at_mean $::env(VIEW_DIR)/mpm_lane_$::env(VIEW_CORNER).lib
 }
 
 # ABSTRACT
