@@ -116,8 +116,46 @@ foreach bterm [$block getBTerms] {
     set_dont_touch [get_cells [$buffer getName]]
     incr count
 }
-global_connect
 puts "Ports given a buffer: $count"
+
+# PARTITION OUTPUT BUFFERS
+# A partition's scan outputs run to the block's scan ports at the die's north and south edges, up to 140 um, with no
+# spine register. Driven by the partition's own port buffer, each such wire took that buffer 100 ps at SS, and flat
+# timing missed scan_out[64] by 3.0 ps in the functional mode (runs lane_whole13 and top_whole8). The outputs that
+# PARTITION_OUTPUT_BUFFERS names therefore get a stronger buffer beside the partition's pin, which the repairs keep.
+set partition_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set partition_outputs [expr {[info exists ::env(PARTITION_OUTPUT_BUFFERS)] ? $::env(PARTITION_OUTPUT_BUFFERS) : ""}]
+set count 0
+foreach inst [$block getInsts] {
+    if {$partition_outputs eq "" || ![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal] || ![llength [lmap pattern $partition_outputs {
+                if {![string match $pattern [[$iterm getMTerm] getName]]} continue; set pattern}]]} {
+            continue
+        }
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+        set ports [$net getBTerms]
+        if {[llength $loads] == 0 && [llength $ports] == 0} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set buffer [odb::dbInst_create $block $partition_master "partition_buffer_$count"]
+        set inner_net [odb::dbNet_create $block "partition_inner_$count"]
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        $iterm disconnect
+        $iterm connect $inner_net
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm Y] connect $net
+        set_dont_touch [get_cells [$buffer getName]]
+        incr count
+    }
+}
+puts "Partition outputs given a buffer: $count"
+global_connect
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

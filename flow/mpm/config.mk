@@ -71,6 +71,9 @@ export POST_CTS_TCL = $(COMMON_DIR)/clock_tree_built.tcl
 # match_ready gets a port buffer like the scan inputs, since sign-off asks a buffer between each port and its logic,
 # and the hold repair's first buffer there stood in for one only by chance (layout top_full13).
 export PORT_BUFFER_INPUTS = scan_in* match_ready
+# The partitions' scan outputs get a buffer of their own beside the pin, which drives the spine's long wire to the
+# scan port in the partition's place (runs/mpm_flat_timing.rst).
+export PARTITION_OUTPUT_BUFFERS = scan_out*
 # Slack moved by up to 13 ps between global route and the extracted routed database, where no repair follows, so
 # the repairs keep that much in hand, and 25 ps of setup: with the spine clocked at the lanes' mean, 10 ps left the
 # match_ready paths 10.9 ps short at SS in sign-off (layout top_full24).
