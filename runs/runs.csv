@@ -48,3 +48,9 @@ lane_full18,mpm_lane,final,0.0096,0,,,0,,"pads and M7 every 2.7 um"
 top_full24,mpm,final,-0.0160,-0.285,,,0,,"on the views of lane_full18; sign-off timing run: setup -10.9 ps, match_ready into the output buffer, 25 ends; with 25 ps of setup margin in the repairs -8.5 ps, 30 ends"
 lane_full19,mpm_lane,final,0.0099,0,,,0,,"commit 4b192ef, the match ports 400 ps outside; sign-off run lane_whole11"
 top_full25,mpm,final,0.0072,0,,,0,,"commit 4b192ef on the views of lane_full19, 25 ps setup margin; sign-off timing run: setup +19.1 ps, hold +2.4 ps; drop with the pads' own current 1.41% / 1.28% (est.); sign-off run top_whole7"
+lane_full20,mpm_lane,final,0.0099,0,0.0096,,0,,"clean checkout of commit 1d956f0, byte for byte lane_full19; sign-off run lane_whole13 (SIGNOFF PASS)"
+top_full26,mpm,final,0.0072,0,0.0035,,0,,"clean checkout of commit 1d956f0, the same figures as top_full25; sign-off run top_whole8 (SIGNOFF PASS); flat timing -3.0 ps at SS on scan_out[64], where the flow's worst path is"
+top_full27,mpm,final,0.0092,0,0.0065,,0,,"a buffer beside each partition scan output (192); sign-off timing run: setup +20.8 ps, hold +6.1 ps, electrical pass; flat timing -0.6 ps at SS on scan_out[64], the two buffers of the placed repairs still after it"
+top_full28,mpm,final,0.0130,0,0.0038,,0,,"as top_full27, and the 172 buffers between those buffers and the ports taken out before the repair; sign-off timing run: setup +16.6 ps, hold +4.8 ps; flat timing met at SS (+3.2 ps, the scan outputs +8.9 ps or more); electrical failed, scan_en slew 0.334 ns at 39 queue flops, which the flow read as 47 ps with scan_en held"
+top_full29,mpm,final,0.0047,0,0.0060,,0,,"as top_full28, with the design repaired once with scan_en free after the partition buffers and before the timing repair; sign-off timing run: setup +14.5 ps, hold +4.4 ps, electrical pass; flat timing -14.3 ps at SS on scan_out[108], five scan outputs, where the repair left a BUFx2 at the port behind a 36.6 fF wire"
+top_full30,mpm,final,0.0043,0,0.0100,,0,,"as top_full28, with the design repaired once more with scan_en free after the timing repair; sign-off timing run: setup +8.8 ps, hold +8.9 ps; electrical failed as in top_full28 (the tree's slew read within the margin at placement); flat timing -0.8 ps at SS, one scan output"
