@@ -108,7 +108,7 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 # flops at their ends once they are stitched (the scan input is not a data pin); until then every chain counts on clk.
 # In functional use the scan ports are idle and get a token 100 ps outside (sign-off takes no budget of 0 on a timed
 # port). The partitions' chains run from these ports to the partitions' pins with no spine register, and each
-# partition counts this token, the spine's wire and the spine's later clock into its scan inputs' budget.
+# partition counts this token and the spine's wire into its scan ports' budget.
 set ring_registers [all_registers -clock ring_clk]
 set ends [concat \
     [get_fanin -to [get_pins -of_objects $ring_registers -filter "direction == input"] -startpoints_only] \

@@ -534,7 +534,19 @@ scan outputs, functional    220 ps       partition: the token and the spine's wi
 all ports, shift            4 ns         6 ns of 10 ns
 ==========================  ===========  ==========================================================
 
-- A lane input crosses 165 um of a west partition on a reserved M6 band, where
+- A partition's scan output runs up to 140 um through the spine to its port at
+  the die's north or south edge. The top puts a BUFx8 beside each partition
+  scan output pin, so that the partition's port buffer drives a short wire.
+  Flat timing still reads these functional-mode paths within a few ps of
+  their token budget (``runs/mpm_flat_timing.rst``).
+- The flow's timer and sign-off's count an output's budget from different
+  arrivals of its reference register under on-chip variation: the flow's
+  timer from the early arrival, sign-off's from the late one, about 67 ps
+  apart at SS for the spine's registers. The flow and the flat check therefore
+  read output paths more pessimistically than sign-off, up to about 50 ps on
+  the lanes' scan outputs.
+
+- A lane input crosses 169.8 um of a west partition on a reserved M6 band, where
   no repeater can stand, so the chip's driver drives it alone. With 0.176 fF
   and 11.9 ohm per um, that is about 29 fF and 22 ps of wire. The driver takes
   about 90 ps, and a repeater and up to 85 um in the spine about 50 ps, about
@@ -590,8 +602,11 @@ rather than the stock ones:
   the builder would give the macros a tree of their own that ran well ahead of
   the registers. Afterwards each gets a buffer of its own beside it, driven by
   the same net as the nearest leaf buffer of its clock, so that it is clocked
-  at the registers' time. Hung on the leaf net itself, an SRAM's pin and wire
-  had slowed that leaf's edges to 139 ps.
+  near its leaf's registers. Hung on the leaf net itself, an SRAM's pin and
+  wire had slowed that leaf's edges to 139 ps. The pins still spread more
+  than the registers: in ``lane_full20`` the literal SRAMs' clock pins arrive
+  from 229 to 386 ps at SS and the flops from 292 to 334 ps (``make
+  clock-insertion``), and sign-off times each SRAM path with its own arrival.
 - At the top, the partitions' clock pins carry their insertion delay in their
   timing views, and the tree delays the spine's registers to match it. The
   delay that the views give is the mean arrival at the partition's registers,

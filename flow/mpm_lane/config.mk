@@ -80,5 +80,5 @@ export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_repair.tcl
 export ROUTE_TIMING_ECO = 1
 
 # FINAL
-# The carry SRAMs' GDS is an empty stub.
+# The kit ships no SRAM layout, so every SRAM's GDS is an empty cell.
 export GDS_ALLOW_EMPTY = fake.*
