@@ -8,12 +8,11 @@ ring. Ports, tables and ring words are specified in the Llanberis-MPM
 interface, and the structure, floorplan, clocks and power grid in the
 Llanberis-MPM plan.
 
-The views and every figure read from them come from a build of a clean
-checkout, recorded as layouts ``lane_full20`` (the partition) and
-``top_full26`` (the block). Power and drop come from the last whole sign-off
-runs, ``lane_whole12`` and ``top_whole7``, on layouts ``lane_full19`` and
-``top_full25`` of the same design files. No whole run is recorded on
-``lane_full20`` and ``top_full26`` yet. Figures marked (est.) rest on the
+The views and every figure read from them come from release 1.0, a build of
+a clean checkout of commit ``0370acf`` recorded as layouts ``lane_full21``
+(the partition) and ``top_full31`` (the block), whose whole sign-off runs
+``lane_whole14`` and ``top_whole9`` both read SIGNOFF PASS. Figures marked
+(est.) rest on the
 kit's typical-only SRAM models or on the specification's estimated SRAM loads.
 
 Outline and layers
@@ -48,7 +47,7 @@ Pins
 ----
 
 The west edge faces the reassembly buffers and the east edge, at mid-height,
-the verify engines. Positions are from the abstract of ``top_full26``, and
+the verify engines. Positions are from the abstract of ``top_full31``, and
 every pin is 0.256 um long, at the outline.
 
 =================================================  =====  =====  ==================================
@@ -111,45 +110,46 @@ Ports                                             Dir   Pins   Clock         Fun
 Clock insertion
 ---------------
 
-Figures are for the rising edge, from an ideal edge at the pin. The views of
-``top_full26`` on ``lane_full20`` state the earliest and latest sink as
-``min_clock_tree_path`` and ``max_clock_tree_path``. We measured the arrival at
-every flop and SRAM clock pin with both levels flat, midway between early and
-late as the port budgets take it, with sta on the routed netlists and
-extraction of the same layouts (``make clock-insertion``). The port budgets
-count from the mean over the spine's flops, which the tree balances to the
-partitions' mean (the Llanberis-MPM plan, Clock trees).
+Figures are for the rising edge, from an ideal edge at the pin, on the
+release's layouts ``top_full31`` and ``lane_full21``. The block's views state
+the earliest sink (an SRAM clock pin) as ``min_clock_tree_path`` and the mean
+arrival at the spine's registers as ``max_clock_tree_path``, which is what the
+chip's tree balances against. We measured the arrival at every flop and SRAM
+clock pin with both levels flat, midway between early and late as the port
+budgets take it, with sta on the routed netlists and extraction of the same
+layouts (``make clock-insertion``). The view step takes each register's late
+arrival, which reads up to 10 ps above the midway figure at SS. The port
+budgets count from the spine's registers, which the tree balances to the
+partitions' mean at SS (the Llanberis-MPM plan, Clock trees).
 
-============  ======  =============  =============  ===============  ==========  ==========
-Clock         Corner  View earliest  View latest    Flops            Flops mean  Spine mean
-============  ======  =============  =============  ===============  ==========  ==========
-``clk``       SS      385.6 (est.)   503.5 (est.)   453.9 to 500.7   469.3       468.2
-``clk``       TT      294.6 (est.)   374.3 (est.)   340.0 to 377.4   353.0       347.8
-``clk``       FF      242.1 (est.)   300.1 (est.)   271.6 to 310.2   287.0       279.1
-``ring_clk``  SS      306.7          329.8          314.2 to 323.8   318.5       318.5
-``ring_clk``  TT      229.5          249.7          234.4 to 245.4   239.5       239.5
-``ring_clk``  FF      186.0          203.8          189.6 to 200.6   194.7       194.7
-============  ======  =============  =============  ===============  ==========  ==========
+============  ======  =============  ===========  ===============  ==========  ==========
+Clock         Corner  View earliest  View mean    Flops            Flops mean  Spine mean
+============  ======  =============  ===========  ===============  ==========  ==========
+``clk``       SS      384.2 (est.)   477.5        452.5 to 500.2   468.4       467.0
+``clk``       TT      293.5 (est.)   354.1        338.8 to 376.7   352.3       347.0
+``clk``       FF      241.9 (est.)   283.7        270.7 to 309.2   286.5       278.5
+``ring_clk``  SS      309.0          327.3        316.7 to 325.2   320.3       320.3
+``ring_clk``  TT      231.6          246.0        236.6 to 246.8   241.2       241.2
+``ring_clk``  FF      187.8          199.8        191.5 to 202.7   196.2       196.2
+============  ======  =============  ===========  ===============  ==========  ==========
 
 All figures are in ps.
 
 - Each figure is the same in both modes. The clock path has no multiplexer,
   ``test_mode`` only selects the reset synchronizers' bypass, and ``scan_en``
   opens each clock gate through its test enable without changing the cells on
-  the path. The shift sessions gave the functional figures at every corner.
-  The timer passes no clock through a gate whose test enable is held at 1, so
-  they leave ``scan_en`` free, as the flat timing check does. The views are
-  written in the functional mode only.
-- Both ``clk`` figures of the view are SRAM clock pins and rest on the SRAMs'
-  typical-only view (est.). The earliest is a partition's literal SRAM,
-  through the partition view's ``min_clock_tree_path``, and the latest is the
-  rule SRAM ``u_lookup.u_rule_ram1``. The partition's view gives its flops'
-  mean as its ``max_clock_tree_path``, so the block's view does not show the
-  partitions' latest SRAM clock pins. The 26 SRAM clock pins span 394.1 to
-  553.0 ps at SS, 300.2 to 418.1 ps at TT and 246.3 to 342.3 ps at FF.
-- The chip's registers that face these ports belong at the spine mean. A
-  chip that balances them to the view's ``max_clock_tree_path`` places them
-  35.3 ps (SS) after it, and the input budgets do not allow for that.
+  the path. On ``top_full26`` the shift sessions gave the functional figures
+  at every corner; on the release's layouts only the functional mode was
+  measured. The timer passes no clock through a gate whose test enable is
+  held at 1, so the sessions leave ``scan_en`` free, as the flat timing check
+  does. The views are written in the functional mode only.
+- The view's earliest ``clk`` sink is a partition's literal SRAM, through the
+  partition view's ``min_clock_tree_path``, and rests on the SRAMs'
+  typical-only view (est.). The 26 SRAM clock pins span 392.7 to 552.6 ps at
+  SS, 299.4 to 417.4 ps at TT and 246.2 to 341.3 ps at FF.
+- The chip's registers that face these ports belong at the view's mean. The
+  tree balances the spine to the partitions at SS, and at TT and FF the
+  spine's mean runs 5 and 8 ps ahead of the mean over all flops.
 - A slower edge at the pin adds about 11 ps (SS), 9 ps (TT) and 7 ps (FF) at
   40 ps of transition. The views hold the full tables and the falling edge.
 - The partition's own views give 217.9 ps (est.) and 306.6 ps at SS,
@@ -256,14 +256,14 @@ therefore one figure. Sign-off measures it at the typical corner, 0.70 V and
 ====================  ============  =================  ===========
 Figure                Lane          Block              Two copies
 ====================  ============  =================  ===========
-Virus power           120.9 mW      521.0 mW           1,042 mW
-1.25 times virus      151.1 mW      651.2 mW           1,302 mW
+Virus power           120.9 mW      520.8 mW           1,042 mW
+1.25 times virus      151.1 mW      651.0 mW           1,302 mW
 Current a rail        172.7 mA      744 mA             1,488 mA
 At 1.25 times         215.8 mA      930 mA             1,861 mA
 ====================  ============  =================  ===========
 
-The lane's figure is from ``lane_whole12``, and the block's from
-``top_whole7``, which counts each partition at that figure. All rest on the
+The lane's figure is from ``lane_whole14``, and the block's from
+``top_whole9``, which counts each partition at that figure. All rest on the
 estimated SRAM loads (est.).
 
 The block takes its supply from bumps at 50 um pitch, 8 columns by 7 rows,
@@ -293,10 +293,10 @@ The drop figures rest on these assumptions:
 ==========================================  ======  ===============  ===============  ===================
 Level                                       Limit   VDD              VSS              Run
 ==========================================  ======  ===============  ===============  ===================
-Partition                                   0.8%    0.47%, 3.29 mV   0.43%, 3.03 mV   ``lane_whole12``
-Top                                         1.6%    0.82%, 5.77 mV   0.72%, 5.04 mV   ``top_whole7``
-Sum at virus power                          2.4%    1.29%            1.15%            both
-Sum at 1.25 times virus power               3%      1.61%            1.44%            both
+Partition                                   0.8%    0.47%, 3.30 mV   0.43%, 3.0 mV    ``lane_whole14``
+Top                                         1.6%    0.82%, 5.77 mV   0.72%, 5.0 mV    ``top_whole9``
+Sum at virus power                          2.4%    1.30%            1.15%            both
+Sum at 1.25 times virus power               3%      1.62%            1.44%            both
 Top, each partition's current at its pads   1.6%    1.41%            1.28%            ``top_full25``
 ==========================================  ======  ===============  ===============  ===================
 
@@ -317,14 +317,14 @@ every corner's session reads the SRAMs' typical-only view, so they are marked
 (``fakeram7_2048x39``, ``fakeram_256x128``, ``fakeregfile_128x64``) and are
 not copied.
 
-``build/mpm/views/``, the block, from ``top_full26`` on the views of
-``lane_full20``:
+``build/mpm/views/``, the block, from ``top_full31`` on the views of
+``lane_full21``:
 
 ==================================  ============================================  ===================
 File                                Use                                           Corner
 ==================================  ============================================  ===================
 ``mpm.gds``                         layout for the chip's GDS, with the layout    none
-                                    of ``lane_full20`` merged in at the four
+                                    of ``lane_full21`` merged in at the four
                                     partitions
 ``mpm.lef``                         abstract for floorplan and routing, with the  none
                                     supply pins (the chip connects on M9) and
@@ -344,7 +344,7 @@ File                                Use                                         
 ``fast.log``
 ==================================  ============================================  ===================
 
-``build/mpm_lane/views/``, the partition, from ``lane_full20``:
+``build/mpm_lane/views/``, the partition, from ``lane_full21``:
 
 =================================  ============================================  ===================
 File                               Use                                           Corner
@@ -428,4 +428,6 @@ Known limits
   it.
 - SRAM timing and power rest on the kit's typical-only models with a 10%
   derate and are estimates.
-- The block is not signed off yet. Measured figures are kept in runs/.
+- Both levels read SIGNOFF PASS at release 1.0, but flat timing across both
+  levels misses by 0.6 ps at SS on one functional-mode scan output
+  (``signoff/pending``), so the block is not signed off.

@@ -68,8 +68,11 @@ repair added nothing there, and sign-off found the same 39 pins over the limit
 after routing. A repair of that tree belongs after routing, on the extracted
 wires, which the top's flow does not have yet.
 
-Attempt 1 stands in the design: it raised the top's hold margin at FF from
-2.4 to 6.1 ps and its setup margin at SS from 19.1 to 20.8 ps, and brought
-the flat miss from 3.0 to 0.6 ps. Attempt 2 shows that the spine's share of
-these paths can meet flat timing once the scan enable tree is repaired after
-routing. The miss stands in ``signoff/pending`` with this record.
+Attempt 1 stands in the design: it raised the top's hold margin at FF from 2.4
+to 6.1 ps and its setup margin at SS from 19.1 to 20.8 ps, and brought the
+flat miss from 3.0 to 0.6 ps. Release 1.0 carries it: the clean-checkout run
+of its commit read the same -0.6 ps on ``scan_out[64]`` (runs ``lane_whole14``
+and ``top_whole9``, runs/make_signoff.rst). Attempt 2 shows that the spine's
+share of these paths can meet flat timing once the scan enable tree is
+repaired after routing. The miss stands in ``signoff/pending`` with this
+record.

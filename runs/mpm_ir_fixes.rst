@@ -89,10 +89,24 @@ Not run
 Final runs
 ----------
 
-``lane_whole12`` (SIGNOFF PASS) and ``top_whole7`` on commit ``f083f6a``: the
-lane's worst pins are ``clkbuf_0__014218_`` at (111.1, 19.2) on VDD, 3.29 mV,
-and the carry SRAM ``u_carry.u_carry_high`` on VSS, 3.03 mV; the top's are
-``hop_data_reg[69]`` at (240.0, 96.9) on VDD, 5.77 mV, and
-``clkbuf_14_1__f_clk`` at (240.3, 96.7) on VSS, 5.04 mV, in the spine's east
-strip. The spine spots of the first table are no longer the worst; their
-drops on the last layout were not extracted separately.
+Release 1.0, ``lane_whole14`` (SIGNOFF PASS) and ``top_whole9`` (SIGNOFF
+PASS) on commit ``0370acf``, from a clean checkout:
+
+=============  ====================  ====================  ==============  =======
+Rail           Lane                  Top                   Sum             Limit
+=============  ====================  ====================  ==============  =======
+VDD            0.47% (3.30 mV)       0.82% (5.77 mV)       1.295%          2.4%
+VSS            0.43% (3.0 mV)        0.72% (5.0 mV)        1.151%          2.4%
+=============  ====================  ====================  ==============  =======
+
+The sum is ``make check-ir-sum`` on the two runs, which passed. The lane's
+worst pins are near ``clkbuf_0__014218_`` at (111.0, 19.2) on VDD and the
+carry SRAM ``u_carry.u_carry_high`` at (158.6, 26.1) on VSS; the top's are
+``hop_data_reg[69]`` at (240.0, 96.9) on VDD and ``clkbuf_14_1__f_clk`` at
+(240.3, 96.7) on VSS, in the spine's east strip. The release's 192 buffers
+at the partitions' scan outputs left the top's drop where ``top_whole7``
+had it (0.824% on VDD in both). The maps in runs/ are drawn by
+``make ir-maps`` from these two runs.
+
+Before the release, ``lane_whole12`` and ``top_whole7`` on commit ``f083f6a``
+read the same drops at both levels.

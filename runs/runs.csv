@@ -54,3 +54,5 @@ top_full27,mpm,final,0.0092,0,0.0065,,0,,"a buffer beside each partition scan ou
 top_full28,mpm,final,0.0130,0,0.0038,,0,,"as top_full27, and the 172 buffers between those buffers and the ports taken out before the repair; sign-off timing run: setup +16.6 ps, hold +4.8 ps; flat timing met at SS (+3.2 ps, the scan outputs +8.9 ps or more); electrical failed, scan_en slew 0.334 ns at 39 queue flops, which the flow read as 47 ps with scan_en held"
 top_full29,mpm,final,0.0047,0,0.0060,,0,,"as top_full28, with the design repaired once with scan_en free after the partition buffers and before the timing repair; sign-off timing run: setup +14.5 ps, hold +4.4 ps, electrical pass; flat timing -14.3 ps at SS on scan_out[108], five scan outputs, where the repair left a BUFx2 at the port behind a 36.6 fF wire"
 top_full30,mpm,final,0.0043,0,0.0100,,0,,"as top_full28, with the design repaired once more with scan_en free after the timing repair; sign-off timing run: setup +8.8 ps, hold +8.9 ps; electrical failed as in top_full28 (the tree's slew read within the margin at placement); flat timing -0.8 ps at SS, one scan output"
+lane_full21,mpm_lane,final,0.0099,0,0.0096,,0,,"release 1.0, clean checkout of commit 0370acf, byte for byte lane_full20; sign-off run lane_whole14 (SIGNOFF PASS)"
+top_full31,mpm,final,0.0092,0,0.0065,,0,,"release 1.0, clean checkout of commit 0370acf, the partition scan output buffers of top_full27; sign-off run top_whole9 (SIGNOFF PASS, setup +20.8 ps, hold +6.1 ps); flat timing -0.6 ps at SS on scan_out[64]"

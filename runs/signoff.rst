@@ -5,10 +5,49 @@ Each run is ``signoff run signoff/LEVEL.toml`` whole, on a clean build of the
 commit named, with both modes (``func``, ``shift``) and the three corners
 (SS, TT, FF). A run of the top reads the lane's views and its own run's
 figures. The misses that stand are listed in ``signoff/pending``, and
-``runs/signoff.csv`` holds the recorded figures of the last runs.
+``runs/signoff.csv`` holds the figures that ``lane_whole12`` and
+``top_whole7`` recorded (``--record``); later runs were made without it.
 
 Last runs
 ---------
+
+``lane_whole14`` and ``top_whole9`` are the whole runs of release 1.0, made
+by ``make signoff`` from a clean checkout of commit ``0370acf`` (layouts
+``lane_full21`` and ``top_full31``, runs/make_signoff.rst). Both read
+**SIGNOFF PASS**.
+
+=========================  ===============================  ===============================  ===============
+Figure                     ``lane_whole14``                 ``top_whole9``                   Limit
+=========================  ===============================  ===============================  ===============
+Setup, func, SS            +13.8 ps                         +20.8 ps                         0
+Setup, func, TT / FF       +99.3 / +125.7 ps                +93.6 / +132.6 ps                0
+Hold, FF / TT / SS         +9.3 / +14.8 / +18.2 ps          +6.1 / +12.6 / +31.6 ps          0
+Clock skew / port skew     45.5 / 23.2 ps                   22.9 / 11.1 ps                   60 / 32 ps
+Clock slew (TT)            33.5 ps                          27.6 ps                          60 ps
+Static drop, VDD           0.47% (3.30 mV)                  0.82% (5.77 mV)                  0.8% / 1.6%
+Static drop, VSS           0.43% (3.0 mV)                   0.72% (5.0 mV)                   0.8% / 1.6%
+Power at the workload      120.9 mW                         520.8 mW, the lanes at their
+                                                            own run's figure
+Coverage, lines / branch   100% / 100%                      100% / 99.7%                     90%
+Mutants, all / control     100% / 90%                       100% / 95%                       bars of 26/30,
+                                                                                             14/20
+Router and deck            0 violations, DRC and LVS pass   0 violations, DRC and LVS pass
+Placed cells               86,178                           28,485
+=========================  ===============================  ===============================  ===============
+
+The top's worst drop is ``hop_data_reg[69]`` at (240.0, 96.9) on VDD and
+``clkbuf_14_1__f_clk`` at (240.3, 96.7) on VSS, in the spine's east strip,
+and the lane's ``clkbuf_0__014218_`` region at (111.0, 19.2) on VDD and the
+carry SRAM ``u_carry.u_carry_high`` on VSS (``make ir-maps`` on both runs,
+``runs/*_ir_*.png``).
+
+``lane_whole13`` and ``top_whole8``, the clean-checkout runs of commit
+``1d956f0`` (layouts ``lane_full20`` and ``top_full26``), also read SIGNOFF
+PASS, with the figures of ``lane_whole12`` and ``top_whole7`` below, hold at
+the top +2.4 ps at FF.
+
+Earlier runs
+------------
 
 ``lane_whole12`` and ``top_whole7`` ran with ``--record`` on commit
 ``f083f6a`` (layouts ``lane_full19`` and ``top_full25``), after the power grid,
@@ -28,8 +67,6 @@ The drop itself passed, 0.82% (VDD, 5.77 mV) and 0.72% (VSS, 5.04 mV)
 against 1.6%; the rows are removed, and the run was not repeated. Setup
 +19.1 ps, hold +2.4 ps, 521.0 mW.
 
-Earlier runs
-------------
 
 
 ``lane_whole9`` ran on commit ``120b4fd`` (layout ``lane_full15``), and
@@ -91,34 +128,33 @@ How the top's timing closed is in ``runs/mpm_top_close.rst``.
 Checks across both levels
 -------------------------
 
-``make check-ir-sum`` on the two runs::
+``make check-ir-sum`` on the release's runs::
 
-    VDD       0.611    2.808    3.419
-    VSS       0.553    3.304    3.857
+    VDD       0.471    0.824    1.295
+    VSS       0.432    0.719    1.151
     limits: lane 0.8%, top 1.6%, sum 2.4%
-    IR SUM CHECK FAILED: 4 misses
+    IR SUM CHECK PASSED
 
 ``make check-flat-timing`` on both levels' netlists and extraction from the
-two runs, one session a mode and corner:
+same runs, one session a mode and corner:
 
 =============  ===================  ===================  ==============
 Mode, corner   Setup WNS            Hold WNS             Skew (clk)
 =============  ===================  ===================  ==============
-func, SS       -41.2 ps (35 ends)   -23.6 ps (65 ends)   60.9 ps
-func, TT       +84.7 ps             -12.9 ps (65 ends)   39.8 ps
-func, FF       +138.1 ps            -5.9 ps (48 ends)    36.1 ps
-shift, SS      +274.3 ps            -23.6 ps (65 ends)   60.9 ps
-shift, TT      +402.5 ps            -12.9 ps (65 ends)   39.8 ps
-shift, FF      +470.3 ps            -5.9 ps (48 ends)    36.1 ps
+func, SS       -0.6 ps (1 end)      +18.3 ps             48.6 ps
+func, TT       +86.0 ps             +14.8 ps             40.5 ps
+func, FF       +121.1 ps            +9.3 ps              41.2 ps
+shift, SS      +299.0 ps            +18.3 ps             48.6 ps
+shift, TT      +412.4 ps            +14.8 ps             40.5 ps
+shift, FF      +476.4 ps            +9.3 ps              41.2 ps
 =============  ===================  ===================  ==============
 
 Skew across the hierarchy stays within 120 ps at every corner, over all
-62,527 registers. Flat, the port budgets count from the mean arrival over
-the lanes' registers too, which arrive about 60 ps ahead of the spine's: the
-setup misses are the lanes' scan outputs into the top's ``scan_out`` ports,
-and the hold misses ``match_ready`` into the output buffer, in both modes.
-In shift the check leaves out the 63,845 scan and test enables that sign-off
-holds through ``scan_en``. Those misses stand in ``signoff/pending``.
+62,527 registers. The one miss is ``scan_out[64]``, a lane's scan output in
+the functional mode; its cause and the attempts at it are in
+runs/mpm_flat_timing.rst, and it stands in ``signoff/pending``. The earlier
+misses (-41.2 ps setup, -23.6 ps hold, from the spine clocked 60 ps behind
+the lanes' mean) are gone.
 
 Earlier runs
 ------------

@@ -9,25 +9,22 @@ exactly against private copies of the literal table. The top (`mpm`) merges the
 lanes' matches, maps them to rules in two rule SRAMs and emits 64-bit match
 records. Tables load over a daisy-chained register ring on a 250 MHz clock.
 
-![The routed block](runs/mpm_routed.png)
+![The block from its merged GDS](runs/mpm_layout.png)
 
-*The routed block (419.6 x 351.5 um): four lane partitions mirrored around the
-spine, the rule SRAMs at mid-height, the spine's cells between them.
-`runs/mpm_lane_routed.png` shows the routed lane's cells, its six SRAMs and the
-reserved M6 bands. `runs/mpm_layout.png`, drawn from the merged GDS by
-`make gds-picture`, shows the block with what each partition holds: its cells
-(LVT green, SLVT red), M4 wiring and SRAM outlines.*
+*Release 1.0 from its merged GDS (419.6 x 351.5 um, `make gds-picture`):
+four lane partitions mirrored around the spine, each with its cells (LVT
+green, SLVT red), M4 wiring and six SRAM outlines, and the two rule SRAMs at
+mid-height in the spine. `runs/mpm_routed.png` and `runs/mpm_lane_routed.png`
+show the routed DEFs of both levels.*
 
-**Status: the block is not signed off yet.** The lane reads SIGNOFF PASS
-(`lane_whole12`). The top's whole run `top_whole7` passed 28 checks, its
-timing and its static drop (0.82% / 0.72% against 1.6%) among them, and failed
-only because `signoff/pending` still listed the drop rows that the run no
-longer needed; the run was not repeated without them. Flat timing and the IR
-sum were not run on these runs, and no `make signoff` from a clean checkout
-has been run on this commit. Both runs are on commit `f083f6a`; later commits
-change records and documents only. `runs/mpm_ir_fixes.rst` records the IR
-fixes, and the lane's and top's supply pads, grids and clocking are derived in
-the plan's power and clock sections.
+**Release 1.0 is commit `0370acf`.** One `make signoff` from a clean checkout
+of it (`runs/make_signoff.rst`) gave **SIGNOFF PASS at both levels**
+(`lane_whole14`, `top_whole9`), and every one of the project's own checks
+passed but one: flat timing across both levels misses setup by 0.6 ps at SS
+in the functional mode, on one lane scan output into an idle scan port
+(`runs/mpm_flat_timing.rst`, `signoff/pending`). **The block is therefore
+not signed off.** The figures below come from that run; later commits change
+records, documents and comments only.
 
 Targets and results
 -------------------
@@ -37,48 +34,56 @@ timing and power rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane throughput (`bench_lane_gbps`) | at least 400 Gb/s | 400 Gb/s, 0 beats over four candidates | sign-off `bench`, `lane_whole12` |
-| Record latency, no stall | at most 12 cycles in the lane, 20 port to port | 11 in the lane, 18 port to port | bench `test=latency` |
-| Cells | about 310,000 placed | 373,093 standard cells routed (4 x 86,178 + 28,381), 287,491 synthesized | `lane_whole12`, `top_whole7` |
-| Setup at SS with OCV, lane | met after extraction | +13.8 ps | `lane_whole12` |
-| Setup at SS with OCV, top | met after extraction | +19.1 ps | `top_whole7` |
-| Hold, every mode and corner | met | lane +9.3 ps, top +2.4 ps (FF) | `lane_whole12`, `top_whole7` |
-| Skew in a partition | at most 60 ps | 45.5 ps | `lane_whole12` |
-| Skew across the hierarchy | at most 120 ps | 60.9 ps at SS | `make check-flat-timing` on both runs |
-| Flat timing, both levels | met | not run on the last runs; the earlier miss's cause (the spine clocked 70 ps behind the lanes' mean) is removed | `make check-flat-timing` |
-| Static IR drop at virus power, lane | at most 0.8% | 0.47% VDD, 0.43% VSS | `lane_whole12` |
-| Static IR drop at virus power, top | at most 1.6% | 0.82% VDD, 0.72% VSS; 1.41% / 1.28% with each partition's current at its pads (est.) | `top_whole7`, `make ir-pads` on `top_full25` |
-| IR sum of both levels | at most 2.4% | 1.29% VDD, 1.15% VSS by adding the two runs; `make check-ir-sum` not run on them | `lane_whole12`, `top_whole7` |
-| Power at the workload (virus) | | 521.0 mW a block, 120.9 mW a lane | `top_whole7`, `lane_whole12` |
-| SLVT share | at most 32% | lane 13.8%, top 8.4% | `make check-slvt` on `lane_full19`, `top_full25` |
-| Partition utilization | 56% | 59.1% placed (cells over the core less macros and halos), core 167.67 um square | floorplan check in CI |
-| Coverage, lines and branches | at least 90% | lane 100% / 100%, top 100% / 99.7% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | lane 100% / 90% (`lane_whole12`), top 30 of 30 / 19 of 20 (run mut_top) | sign-off `mutants` |
-| Router violations, DRC, LVS | none | none at both levels | `lane_whole12`, `top_whole7` |
-| Scan | chains of at most 300 flops | lane 48 x 280, top 32 chains up to 293; shift through every chain passes | `make scan-shift-lane scan-shift-top` |
-| Equivalence of the final netlists | proved | both levels proved equal to the RTL | `make equivalence-lane equivalence-top` |
+| Lane throughput (`bench_lane_gbps`) | at least 400 Gb/s | 400 Gb/s, 0 beats over four candidates | sign-off `bench`, `lane_whole14` |
+| Record latency, no stall | at most 12 cycles in the lane, 20 port to port | 11 in the lane, 18 port to port | bench `test=latency`, `lane_whole14` |
+| Cells | about 310,000 placed | 373,197 standard cells routed (4 x 86,178 + 28,485), 287,491 synthesized | `lane_whole14`, `top_whole9` |
+| Setup at SS with OCV, lane | met after extraction | +13.8 ps | `lane_whole14` |
+| Setup at SS with OCV, top | met after extraction | +20.8 ps | `top_whole9` |
+| Hold, every mode and corner | met | lane +9.3 ps, top +6.1 ps (FF) | `lane_whole14`, `top_whole9` |
+| Skew in a partition | at most 60 ps | 45.5 ps | `lane_whole14` |
+| Skew across the hierarchy | at most 120 ps | 48.6 ps at SS | `make check-flat-timing` on both runs |
+| Flat timing, both levels | met | **missed**: setup -0.6 ps at SS, `func`, one end (`scan_out[64]`); hold +9.3 ps or more; shift met | `make check-flat-timing` on both runs |
+| Static IR drop at virus power, lane | at most 0.8% | 0.47% VDD, 0.43% VSS | `lane_whole14` |
+| Static IR drop at virus power, top | at most 1.6% | 0.82% VDD, 0.72% VSS; 1.41% / 1.28% with each partition's current at its pads (est.) | `top_whole9`, `make ir-pads` on `top_full25` |
+| IR sum of both levels | at most 2.4% | 1.30% VDD, 1.15% VSS | `make check-ir-sum` on both runs |
+| Power at the workload (virus) | | 520.8 mW a block, 120.9 mW a lane | `top_whole9`, `lane_whole14` |
+| SLVT share | at most 32% | lane 13.8%, top 8.1% | `make check-slvt` on `lane_full21`, `top_full31` |
+| Partition utilization | 56% | 59.1% placed (cells over the core less macros and halos), core 167.67 um square | floorplan check, `lane_full21` |
+| Coverage, lines and branches | at least 90% | lane 100% / 100%, top 100% / 99.7% | sign-off `coverage`, both runs |
+| Mutants | 26 of 30, 14 of 20 | lane 100% / 90%, top 100% / 95% | sign-off `mutants`, both runs |
+| Router violations, DRC, LVS | none | none at both levels | `lane_whole14`, `top_whole9` |
+| Scan | chains of at most 300 flops | lane 48 x 280, top 32 chains up to 293; shift through every chain passes | `make scan-shift-lane scan-shift-top`, release run |
+| Equivalence of the final netlists | proved | both levels proved equal to the RTL | `make equivalence-lane equivalence-top`, release run |
+| Merged GDS | the partitions' layout and the top's grid | every lane cell by master, four placements, 568 straps on M7 to M9 | `make check-gds`, release run |
 
 What is closed and what is open
 -------------------------------
 
-Closed: the RTL of both levels at full size, frozen; the twelve bench runs,
-which hold the review cases' tests, with coverage; both levels routed to GDS
-with designed floorplans, grids and clock trees, and the hand-off views; the
-lane's whole sign-off (SIGNOFF PASS); the top's timing in every mode and
-corner, after a threshold ECO on its routed database for the last port paths
-(`runs/mpm_top_close.rst`); the scan shift, four-state reset and equivalence
-checks.
+Closed: the RTL of both levels at full size, frozen; the bench runs with
+coverage and mutants; both levels routed to GDS with designed floorplans,
+grids and clock trees; the whole sign-off of both levels from a clean
+checkout (SIGNOFF PASS each); the top's static drop, which fell from 2.81% /
+3.30% to 0.82% / 0.72% with the partitions' supply pads and the denser M8
+and M9 meshes (`runs/mpm_ir_fixes.rst`); the IR sum; the hand-off views of
+both levels (`make views`, listed in `doc/integration.rst`); the scan shift,
+four-state reset, equivalence, floorplan, SLVT and merged GDS checks.
 
-Open, each with its figure and reason in `signoff/pending`:
+Open:
 
-- the top's whole run to be repeated without the stale drop rows;
-- flat timing and the IR sum on the last runs, and one `make signoff` from a
-  clean checkout;
-- the lane's drop hot spot at a clock buffer of the filter's gated branches,
-  within its share, and the flow's final setup at the top, 12 ps more
-  pessimistic than sign-off's (+7.2 against +19.1 ps), not explained.
-
-The block is not signed off.
+- Flat timing: -0.6 ps at SS on `scan_out[64]` in the functional mode, with
+  its cause and four attempts in `runs/mpm_flat_timing.rst`. The flat check
+  counts an output budget from its reference register's early arrival and
+  sign-off's timer from the late one, which also explains why the flow's
+  final report on the top reads more pessimistic than sign-off.
+- The top's flow cannot see the scan enable tree's slew, because it holds
+  `scan_en` constant, so a layout change can break sign-off's slew check
+  there (layouts `top_full28` and `top_full30`). A repair after routing is
+  not written yet.
+- The views carry the functional constraints only; the shift mode's are
+  `constraints/mpm_shift.sdc` and `constraints/mpm_lane_shift.sdc`.
+- The lane's drop hot spot at a clock buffer of the filter's gated branches
+  was not spread, as it stays within the lane's share.
+- `signoff run --release` was not run, because flat timing misses.
 
 Using it
 --------
@@ -99,11 +104,14 @@ The test command is `.ci/run`. It runs, on a clean checkout:
   (`make ci-bad-cases`).
 
 It ends with a line `ci: N passed, N failed`. `make` builds both levels to GDS
-and the lane's views, `make views` adds the block's own views, and
-`make signoff` runs the whole sign-off of both levels and the checks across
-them (flat timing, the IR sum). `make ir-maps` draws both rails of both
-levels from the sign-off runs, scaled to each level's limit. Results go to `build/`, which may be a link to
-a cache folder.
+and the lane's views, `make views` adds the block's own views (listed in
+`doc/integration.rst`), and `make signoff` runs the whole sign-off of both
+levels, the checks across them (flat timing, the IR sum) and the check of the
+merged GDS (`make check-gds`). `make ir-maps` draws both rails of both levels
+from the sign-off runs, scaled to each level's limit, `make gds-picture` the
+block from its merged GDS, and `make clock-insertion` measures the clock
+arrivals that the integration notes give. Results go to `build/`, which may
+be a link to a cache folder.
 
 Tools
 -----
@@ -112,8 +120,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and
 the team's synthesis, place-and-route, simulation and equivalence tools, whose
 versions, commands and settings are in `tools/` (see `tools/README.rst`).
 OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD and
-OpenSTA (`sta`), Verilator, ImageMagick and Python 3 with NumPy must be
-installed.
+OpenSTA (`sta`), Verilator, ImageMagick and Python 3 with NumPy and the
+KLayout module must be installed.
 
 Layout of the repository
 ------------------------
