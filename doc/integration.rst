@@ -312,8 +312,11 @@ Hand-off views
 Liberty views are written one corner a session from the functional
 constraints without drivers and derates, which the chip applies itself, and
 every corner's session reads the SRAMs' typical-only view, so they are marked
-(est.). Only the functional mode is in the views. The shift constraints are
-``constraints/mpm_shift.sdc``. The SRAMs' own LEF and Liberty are the kit's
+(est.). The shift mode's constraints are written from the same routed
+database with the tree built, so that each budget names its reference
+register. Release 1.0's views predate that step and hold the functional mode
+only; its shift constraints are ``constraints/mpm_shift.sdc`` and
+``constraints/mpm_lane_shift.sdc`` in source form. The SRAMs' own LEF and Liberty are the kit's
 (``fakeram7_2048x39``, ``fakeram_256x128``, ``fakeregfile_128x64``) and are
 not copied.
 
@@ -338,10 +341,13 @@ File                                Use                                         
 ``mpm.sdc``                         the functional constraints as the flow last   any
                                     applied them, each budget on its reference
                                     register
-``mpm_lane.v``, ``mpm_lane.spef``,   copies of the partition's, so that the        as below
-``mpm_lane.sdc``                    folder holds all of flat timing
+``mpm_shift.sdc``                   the shift mode's constraints                  any
+``mpm_lane.v``,                     copies of the partition's, so that the        as below
+``mpm_lane.spef``,                  folder holds all of flat timing
+``mpm_lane.sdc``,
+``mpm_lane_shift.sdc``
 ``slow.log``, ``typical.log``,      the sessions that wrote the Liberty views     one each
-``fast.log``
+``fast.log``, ``shift_sdc.log``     and the shift constraints
 ==================================  ============================================  ===================
 
 ``build/mpm_lane/views/``, the partition, from ``lane_full21``:
@@ -349,7 +355,7 @@ File                                Use                                         
 =================================  ============================================  ===================
 File                               Use                                           Corner
 =================================  ============================================  ===================
-``mpm_lane.gds``                   the partition's layout, which ``mpm.gds``      none
+``mpm_lane.gds``                   the partition's layout, which ``mpm.gds``     none
                                    holds
 ``mpm_lane.lef``                   abstract, M6 obstructed only between the      none
                                    reserved bands, 1,575 supply pads a rail
@@ -362,9 +368,10 @@ File                               Use                                          
 ``mpm_lane.spef``                  extracted wires                               one extraction
 ``mpm_lane.sdc``                   the functional constraints as the flow last   any
                                    applied them
+``mpm_lane_shift.sdc``             the shift mode's constraints                  any
 ``mpm_lane.def``                   the routed layout in DEF                      none
 ``slow.log``, ``typical.log``,     the sessions that wrote the Liberty views     one each
-``fast.log``
+``fast.log``, ``shift_sdc.log``    and the shift constraints
 =================================  ============================================  ===================
 
 The 26 SRAMs are empty cells in both GDS files, because the kit has no SRAM

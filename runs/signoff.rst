@@ -86,7 +86,7 @@ Clock skew / port skew     44.9 / 15.0 ps                   60 / 32 ps
 Clock slew (TT)            32.1 ps                          60 ps
 Static drop, VDD / VSS     0.61% / 0.55% (4.3 mV)           0.8%
 Power at the workload      121.9 mW, 65.0 mW in the SRAMs
-Coverage, lines / branches 100% / 100%                      90%
+Coverage, lines / branch   100% / 100%                      90%
 Mutants, all / control     90% / 90%                        bars of 26/30,
                                                             14/20
 Router and deck            0 violations, DRC and LVS pass
@@ -107,7 +107,7 @@ Clock slew (TT)            27.8 ps                          60 ps
 Static drop, VDD / VSS     2.81% / 3.30% (19.7 / 23.1 mV)   1.6%
 Power at the workload      525.4 mW, the four lanes at
                            their own run's figure
-Coverage, lines / branches 100% / 99.7%                     90%
+Coverage, lines / branch   100% / 99.7%                     90%
 Mutants, all / control     93.3% / 95%                      bars of 26/30,
                                                             14/20
 Router and deck            0 violations, DRC and LVS pass
