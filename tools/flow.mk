@@ -85,7 +85,8 @@ $$($(1)_SYNTH)/$($(1)_DESIGN).v: $$($(1)_RTL) constraints/$($(1)_DESIGN).sdc too
 
 # A new netlist, constraint or layout setting starts the layout afresh.
 $$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_SYNTH)/$($(1)_DESIGN).v constraints/$($(1)_DESIGN).sdc $$($(1)_LAYOUT_INPUTS) \
-        $$(filter-out %/picture.tcl %/abstract.tcl,$$(wildcard flow/$($(1)_DESIGN)/* flow/common/*.tcl))
+        $$(filter-out %/picture.tcl %/abstract.tcl %/mode_constraints.tcl, \
+            $$(wildcard flow/$($(1)_DESIGN)/* flow/common/*.tcl))
 	rm -rf $(FLOW_BUILD)/$($(1)_DESIGN)/results $(FLOW_BUILD)/$($(1)_DESIGN)/logs $(FLOW_BUILD)/$($(1)_DESIGN)/reports $(FLOW_BUILD)/$($(1)_DESIGN)/objects
 	mkdir -p $$($(1)_RESULTS)
 	cp $$< $$@
@@ -160,7 +161,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call routed_picture_rules,$(level))))
 
 # LANE HAND-OFF VIEWS
 # From the routed lane: Liberty at three corners, one a session, with the extracted wires; the LEF abstract; the
-# netlist, parasitics, constraints and GDS. The top is built on these.
+# netlist, parasitics, constraints of both modes and GDS. The top is built on these.
 LANE_VIEWS := $(FLOW_BUILD)/mpm_lane/views
 .PHONY: views-lane
 views-lane: final-lane
@@ -175,6 +176,10 @@ views-lane: final-lane
 	    CONSTRAINTS_FILE=constraints/mpm_lane.sdc \
 	    $(LAYPNR) -exit flow/mpm_lane/abstract.tcl > $(LANE_VIEWS)/$${corner%:*}.log 2>&1 || exit 1; \
 	done
+	VIEW_LIBS="$(call corner_libs,SS) $(foreach name,$(lane_MACROS),$(ASAP7)/lib/NLDM/$(name).lib)" \
+	VIEW_DB=$(lane_RESULTS)/6_final.odb VIEW_SPEF=$(lane_RESULTS)/6_final.spef \
+	CONSTRAINTS_FILE=constraints/mpm_lane_shift.sdc VIEW_SDC=$(LANE_VIEWS)/mpm_lane_shift.sdc \
+	    $(LAYPNR) -exit flow/common/mode_constraints.tcl > $(LANE_VIEWS)/shift_sdc.log 2>&1
 	cp $(lane_RESULTS)/6_final.gds $(LANE_VIEWS)/mpm_lane.gds
 	cp $(lane_RESULTS)/6_final.v $(LANE_VIEWS)/mpm_lane.v
 	cp $(lane_RESULTS)/6_final.spef $(LANE_VIEWS)/mpm_lane.spef
@@ -198,11 +203,16 @@ views-top: final-top
 	    CONSTRAINTS_FILE=constraints/mpm.sdc \
 	    $(LAYPNR) -exit flow/mpm/abstract.tcl > $(TOP_VIEWS)/$${corner%:*}.log 2>&1 || exit 1; \
 	done
+	VIEW_LIBS="$(call corner_libs,SS) $(LANE_VIEWS)/mpm_lane_slow.lib $(ASAP7)/lib/NLDM/fakeram7_2048x39.lib" \
+	VIEW_DB=$(top_RESULTS)/6_final.odb VIEW_SPEF=$(top_RESULTS)/6_final.spef \
+	CONSTRAINTS_FILE=constraints/mpm_shift.sdc VIEW_SDC=$(TOP_VIEWS)/mpm_shift.sdc \
+	    $(LAYPNR) -exit flow/common/mode_constraints.tcl > $(TOP_VIEWS)/shift_sdc.log 2>&1
 	cp $(top_RESULTS)/6_final.gds $(TOP_VIEWS)/mpm.gds
 	cp $(top_RESULTS)/6_final.v $(TOP_VIEWS)/mpm.v
 	cp $(top_RESULTS)/6_final.spef $(TOP_VIEWS)/mpm.spef
 	cp $(top_RESULTS)/6_final.sdc $(TOP_VIEWS)/mpm.sdc
-	cp $(LANE_VIEWS)/mpm_lane.v $(LANE_VIEWS)/mpm_lane.spef $(LANE_VIEWS)/mpm_lane.sdc $(TOP_VIEWS)/
+	cp $(LANE_VIEWS)/mpm_lane.v $(LANE_VIEWS)/mpm_lane.spef $(LANE_VIEWS)/mpm_lane.sdc $(LANE_VIEWS)/mpm_lane_shift.sdc \
+	    $(TOP_VIEWS)/
 
 views: views-lane views-top
 
