@@ -79,8 +79,8 @@ Open:
   `scan_en` constant, so a layout change can break sign-off's slew check
   there (layouts `top_full28` and `top_full30`). A repair after routing is
   not written yet.
-- The views carry the functional constraints only; the shift mode's are
-  `constraints/mpm_shift.sdc` and `constraints/mpm_lane_shift.sdc`.
+- Release 1.0's views carry the functional constraints only; `make views`
+  after it also writes the shift mode's (`doc/integration.rst`).
 - The lane's drop hot spot at a clock buffer of the filter's gated branches
   was not spread, as it stays within the lane's share.
 - `signoff run --release` was not run, because flat timing misses.
