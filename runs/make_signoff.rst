@@ -55,6 +55,11 @@ chain end in ``u_lane1``. Flat hold is +18.3 ps at SS, +14.8 ps at TT and
 passes at every corner. The make target therefore ends with exit status 2.
 Because flat timing misses, ``signoff run --release`` was not run.
 
+Later, ``make views`` in another checkout at commit ``d2a4363``, which adds
+the shift constraints to the views, rebuilt both levels from the same design
+files: the top's routed DEF and its slow Liberty view were byte for byte
+those of the release, and both levels' views now hold both modes.
+
 Run 1, commit 1d956f0
 ---------------------
 
