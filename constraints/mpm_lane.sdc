@@ -63,13 +63,13 @@ set_output_delay {*}$outside -min 0 $match_outputs
 
 # The scan ports are idle in functional use, and the top runs its chains from its own ports to these pins with no
 # spine register. The top gives its scan ports a token 100 ps outside in that mode. A scan port here gets that, the
-# spine's wire to the port (up to about 95 ps) and some 25 ps in hand: 220 ps. The top's tree clocks the spine's
-# registers with the partitions' mean, so both levels count from one clock. With the top's token alone, the repairs
-# left up to 330 ps of weak buffers between a scan input and its chain's first flop (layout top_full15). The whole
-# path, through the top's wires, is timed by the flat timing across both levels.
-set_input_delay {*}$outside -max [expr {$shift ? 4000 : 220}] [get_ports scan_in*]
+# spine's wire to the port and some 25 ps in hand. The spine's wire read up to 197 ps from a scan output pin and
+# 165 ps to a scan input pin at SS (layout top_full31), so outputs get 320 ps and inputs 290 ps. Each chain starts and
+# ends at a flop beside its ports, which leaves about 240 ps from the registers' mean to an output pin (layout
+# lane_full22). The whole path, through the top's wires, is timed by the flat timing across both levels.
+set_input_delay {*}$outside -max [expr {$shift ? 4000 : 290}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {$shift ? 4000 : 220}] [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {$shift ? 4000 : 320}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Static in functional use. It counts from the edge there, so the flow builds its tree to meet the core clock.

@@ -302,7 +302,10 @@ synchronizers. Chains hold at most 300 flops of one clock domain and never end
 on a synchronizer's first stage. They are stitched by location after the first
 global placement, through 30 um tiles in a serpentine, taking the flops of each
 clock-gate branch in a tile together, so that few shift paths cross between
-branches of different insertion delay. Each partition's chains reach top ports
+branches of different insertion delay. Each chain starts and ends at an
+ungated flop beside its own scan ports, so that the functional-mode paths
+between a chain's ends and its ports stay short, and the run cut from the
+serpentine lies between them. Each partition's chains reach top ports
 directly.
 
 The chain count follows from the flop count and the 300-flop limit. We first
@@ -529,8 +532,8 @@ ring ports                  1.8 ns       2.18 ns of the 4 ns ring cycle
 partition ports             320 ps       320 ps, half the period on each side
 partition match outputs     400 ps       240 ps, the cycle-8 register to the pin
 scan ports, functional      100 ps       top: idle in functional use, a token budget
-scan inputs, functional     220 ps       partition: the token and the spine's wire
-scan outputs, functional    220 ps       partition: the token and the spine's wire
+scan inputs, functional     290 ps       partition: the token, the spine's wire and 25 ps
+scan outputs, functional    320 ps       partition: the token, the spine's wire and 23 ps
 all ports, shift            4 ns         6 ns of 10 ns
 ==========================  ===========  ==========================================================
 
@@ -570,12 +573,15 @@ all ports, shift            4 ns         6 ns of 10 ns
   they are idle, and sign-off takes no budget of 0 on a timed port, so the
   top gives them a token 100 ps. They run from the top's ports to the
   partitions' pins with no spine register. A partition's scan port counts the
-  token and the spine's wire (up to about 95 ps), with some 25 ps in hand:
-  220 ps, so that the partition's repairs keep the way between its pin and the
-  chain's end flop short. Before the views gave the partitions' mean clock
-  arrival, the inputs also counted the spine's later clock (280 ps), and the
-  outputs only the token, which flat timing missed by 41 ps. The whole path is
-  timed by the flat timing across both levels.
+  token and the spine's wire, with some 25 ps in hand. At SS the spine's wire
+  read up to 197 ps from a partition's scan output pin and 165 ps to a scan
+  input pin (``make scan-port-delays`` on layout ``top_full31``), so outputs
+  get 320 ps and inputs 290 ps. The partition's side of an output is then
+  300 ps, where its chain end, beside the pin, needs about 240 ps from the
+  registers' mean (``lane_full22``). Before the views gave the partitions'
+  mean clock arrival, the inputs also counted the spine's later clock
+  (280 ps), and the outputs only the token, which flat timing missed by
+  41 ps. The whole path is timed by the flat timing across both levels.
 - Top and partition meet register to register, and the partition's own port
   budgets give each side 320 ps. Each level applies the 20 ps setup
   uncertainty to its own side, so a flat path has 620 ps for 2 x 300 ps.

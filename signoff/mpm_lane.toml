@@ -29,13 +29,20 @@ load_ff = 10.0
 
 # The scan ports are idle in functional use and run from the top's ports,
 # which get a token 100 ps outside, with no spine register. A scan port also
-# gives the spine's wire its time, 220 ps in all. The flat timing across both
-# levels times the whole path.
+# gives the spine's wire its time and 25 ps in hand: 290 ps for an input and
+# 320 ps for an output (Llanberis-MPM plan, Timing budgets). The flat timing
+# across both levels times the whole path.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.22]
-output_ns = [0.0, 0.22]
+input_ns = [0.0, 0.29]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.32]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -77,6 +77,7 @@ set chains [lsort -integer -index 0 $chains]
 # A branch is the set of flops on one clock net before the tree is built, which is the root or a clock gate's output.
 set domains {}
 set branches {}
+set ungated {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^SDF([HL])x} $master -> edge]} continue
@@ -84,6 +85,9 @@ foreach inst [$block getInsts] {
     set key "[clock_root $clock_net] $edge"
     dict lappend domains $key $inst
     dict lappend branches [list $key [$clock_net getName]] $inst
+    if {[llength [$clock_net getBTerms]]} {
+        dict lappend ungated $key $inst
+    }
 }
 set flops [tcl::mathop::+ {*}[lmap {key insts} $domains {llength $insts}]]
 if {[llength $chains] < [dict size $domains] || $flops > [llength $chains] * $max_length} {
@@ -131,13 +135,64 @@ proc serpentine {insts x y} {
     return $order
 }
 
+# CHAIN ENDS
+# Every scan port stands on one edge, so a run cut from the serpentine mostly ends far inside the block. Its last flop
+# then drove a long wire to the scan output besides its own logic, behind a clock gate, and flat timing missed by
+# 0.6 ps on such an end (runs/mpm_flat_timing.rst). Each chain therefore starts and ends at an ungated flop beside its
+# own ports, the nearest by distance plus 2 um for each load that it drives, and its run lies between the two.
+proc pin_centre {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+proc port_distance {inst port} {
+    lassign [$inst getLocation] x y
+    lassign [pin_centre [[ord::get_db_block] findBTerm $port]] port_x port_y
+    return [ord::dbu_to_microns [expr {abs($x - $port_x) + abs($y - $port_y)}]]
+}
+
+proc nearest_flop {candidates x y taken last} {
+    set best ""
+    set best_score 1e30
+    foreach inst $candidates {
+        if {[dict exists $taken [$inst getName]] || ($last && [string match *stage1* [$inst getName]])} continue
+        lassign [$inst getLocation] flop_x flop_y
+        set output [[$inst findITerm QN] getNet]
+        set loads [expr {$output eq "NULL" ? 0 : [llength [$output getITerms]] - 1}]
+        set score [expr {abs($flop_x - $x) + abs($flop_y - $y) + [ord::microns_to_dbu 2.0] * $loads}]
+        if {$score < $best_score} {
+            set best $inst
+            set best_score $score
+        }
+    }
+    return $best
+}
+
 # STITCHING
 set die [$block getDieArea]
 set tile [ord::microns_to_dbu 30.0]
 set columns [expr {int(ceil(double([$die dx]) / $tile))}]
 set next 0
+set taken {}
 foreach {key insts} $domains {
     set count [dict get $shares $key]
+
+    # The first and last flop of each of the domain's chains, beside its ports
+    set domain_chains [lrange $chains $next [expr {$next + $count - 1}]]
+    set ends {}
+    foreach chain $domain_chains {
+        lassign $chain index
+        set candidates [expr {[dict exists $ungated $key] ? [dict get $ungated $key] : {}}]
+        if {[llength $insts] < 2 * $count || [llength $candidates] < 2 * $count} {
+            dict set ends $index {}
+            continue
+        }
+        set first [nearest_flop $candidates {*}[pin_centre [$block findBTerm "scan_in\[$index\]"]] $taken 0]
+        dict set taken [$first getName] 1
+        set last [nearest_flop $candidates {*}[pin_centre [$block findBTerm "scan_out\[$index\]"]] $taken 1]
+        dict set taken [$last getName] 1
+        dict set ends $index [list $first $last]
+    }
 
     # Tiles in a serpentine from the south-east corner, and in each tile the branches' flops, branch by branch in
     # nearest-neighbour order. Whole branches would cross the die once each and more than double the chain wire.
@@ -145,6 +200,7 @@ foreach {key insts} $domains {
     foreach {branch members} $branches {
         if {[lindex $branch 0] ne $key} continue
         foreach inst $members {
+            if {[dict exists $taken [$inst getName]]} continue
             lassign [$inst getLocation] x y
             set row [expr {int(($y - [$die yMin]) / $tile)}]
             set column [expr {int(([$die xMax] - $x) / $tile)}]
@@ -181,8 +237,8 @@ foreach {key insts} $domains {
         }
     }
 
-    # Runs of equal length. Each takes the free chain whose scan_out port lies nearest to one of its ends, nearest
-    # pairs first, and ends there, since its last flop drives the port's buffer besides its own logic.
+    # Runs of equal length. Each takes the free chain whose last flop, or else its scan_out port, lies nearest to one
+    # of its ends, nearest pairs first, and ends there.
     set length [expr {int(ceil(double([llength $order]) / $count))}]
     set runs {}
     for {set run 0} {$run < $count} {incr run} {
@@ -193,13 +249,18 @@ foreach {key insts} $domains {
     }
     set pairs {}
     foreach chain [lrange $chains $next [expr {$next + [llength $runs] - 1}]] {
-        set port [[$block findBTerm "scan_out\[[lindex $chain 0]\]"] getBBox]
+        set chain_ends [dict get $ends [lindex $chain 0]]
+        if {[llength $chain_ends]} {
+            lassign [[lindex $chain_ends 1] getLocation] end_x end_y
+        } else {
+            lassign [pin_centre [$block findBTerm "scan_out\[[lindex $chain 0]\]"]] end_x end_y
+        }
         set run_number 0
         foreach members $runs {
             foreach reversed {0 1} {
                 set last [expr {$reversed ? [lindex $members 0] : [lindex $members end]}]
                 lassign [$last getLocation] x y
-                set distance [expr {abs($x - [$port xCenter]) + abs($y - [$port yCenter])}]
+                set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
                 lappend pairs [list $distance $chain $run_number $reversed]
             }
             incr run_number
@@ -217,6 +278,13 @@ foreach {key insts} $domains {
         set members [lindex $runs $run_number]
         if {$reversed} {
             set members [lreverse $members]
+        }
+        set chain_ends [dict get $ends $index]
+        if {[llength $chain_ends]} {
+            set members [list [lindex $chain_ends 0] {*}$members [lindex $chain_ends 1]]
+        }
+        if {[llength $members] > $max_length} {
+            error "scan chain $index would hold [llength $members] flops"
         }
 
         # A chain must not end on a synchronizer's first stage.
@@ -248,6 +316,9 @@ foreach {key insts} $domains {
         }
         odb::dbNet_destroy $tied
         set gated [llength [lsort -unique [lmap inst $members {[[$inst findITerm CLK] getNet] getName}]]]
-        puts "Scan chain $index: [llength $members] flops of [lindex $key 0], [lindex $key 1] edge, $gated clock branches"
+        set first_distance [port_distance [lindex $members 0] "scan_in\[$index\]"]
+        set last_distance [port_distance [lindex $members end] "scan_out\[$index\]"]
+        puts [format "Scan chain %d: %d flops of %s, %s edge, %d clock branches, ends %.1f and %.1f um from the ports" \
+            $index [llength $members] [lindex $key 0] [lindex $key 1] $gated $first_distance $last_distance]
     }
 }
