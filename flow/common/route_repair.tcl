@@ -130,6 +130,10 @@ proc load_routed_parasitics {} {
 
 set ::route_repair_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 repair_rounds $::env(REPORTS_DIR)/5_route_drc.rpt
+# The trees that the functional mode holds, where the settings name their ports
+if {[info exists ::env(SCAN_ENABLE_PORTS)] && $::env(SCAN_ENABLE_PORTS) ne ""} {
+    source [file join [file dirname [info script]] scan_enable.tcl]
+}
 if {[info exists ::env(ROUTE_TIMING_ECO)] && $::env(ROUTE_TIMING_ECO)} {
     source [file join [file dirname [info script]] route_eco.tcl]
 }

@@ -87,6 +87,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_repair.tcl
+# The functional constraints hold scan_en and test_mode, so no repair before routing sees the slew of the trees behind
+# them, and sign-off found 39 scan enable pins over the limit (layout top_full28). After routing, those trees are
+# timed in the shift mode with both ports free and repaired on the extracted wires (scan_enable.tcl).
+export SCAN_ENABLE_PORTS = scan_en test_mode
+export SHIFT_CONSTRAINTS_FILE = $(PROJECT_ROOT)/constraints/mpm_shift.sdc
 # The last setup misses are port paths whose hold is as tight as their setup. The stock threshold swaps cost hold at
 # the output buffer in a trial and brought hold buffers with them, so the top takes its own ECO instead: threshold
 # swaps one at a time, each kept only where hold through the cell keeps 3 ps at the fast corner (port_eco.tcl).
