@@ -645,7 +645,10 @@ time on the cells of the paths short of a margin at the slow corner, kept
 only where every hold path through the cell keeps 3 ps at the fast corner.
 The flow's extraction reads the west inputs' port wires faster than
 sign-off's, so those paths are worked to a wider margin
-(``runs/mpm_top_close.rst``).
+(``runs/mpm_top_close.rst``). Ahead of that ECO, the trees behind ``scan_en``
+and ``test_mode``, which the functional constraints hold, are timed in the
+shift mode on the extracted wires with both ports free, repaired alone and
+routed again (``runs/mpm_scan_enable.rst``).
 
 The partition's hand-off views come from its routed database: the LEF abstract,
 which obstructs M6 only between the reserved bands, Liberty at SS, TT and FF

@@ -56,3 +56,6 @@ top_full29,mpm,final,0.0047,0,0.0060,,0,,"as top_full28, with the design repaire
 top_full30,mpm,final,0.0043,0,0.0100,,0,,"as top_full28, with the design repaired once more with scan_en free after the timing repair; sign-off timing run: setup +8.8 ps, hold +8.9 ps; electrical failed as in top_full28 (the tree's slew read within the margin at placement); flat timing -0.8 ps at SS, one scan output"
 lane_full21,mpm_lane,final,0.0099,0,0.0096,,0,,"release 1.0, clean checkout of commit 0370acf, byte for byte lane_full20; sign-off run lane_whole14 (SIGNOFF PASS)"
 top_full31,mpm,final,0.0092,0,0.0065,,0,,"release 1.0, clean checkout of commit 0370acf, the partition scan output buffers of top_full27; sign-off run top_whole9 (SIGNOFF PASS, setup +20.8 ps, hold +6.1 ps); flat timing -0.6 ps at SS on scan_out[64]"
+top_full40,mpm,final,0.0130,0,0.0038,,0,,"top_full28 made again: release 1.0 with a copy of the clock tree hook outside the project that adds the partition scan output buffers before the timing repair and takes out the 172 buffers after them, no scan enable stage; sign-off timing run top_whole16: setup +16.6 ps, hold +4.8 ps, electrical failed on 39 scan enable pins, worst 0.334 ns"
+top_full41,mpm,final,0.0130,0,0.0038,,0,,"as top_full40, with the scan enable stage after routing (commit baf5e19): 39 pins over the slew limit and 163 more over the margin, 6 buffers added and 6 cells sized, none over after, 9 s; sign-off timing run top_whole17: setup +14.4 ps, hold +4.4 ps, electrical pass; flat timing +3.2 ps at SS"
+top_full42,mpm,final,0.0092,0,0.0065,,0,,"release 1.0 with the scan enable stage (commit baf5e19): none over the slew limit and 114 over the margin, 5 buffers added and 5 cells sized, 8 s; sign-off timing run top_whole18: setup +17.0 ps, hold +6.1 ps, electrical pass (release as built, top_whole15: +20.8 ps, +6.1 ps); the port budgets' reference register moved"
