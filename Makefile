@@ -48,7 +48,8 @@ NETLIST_CHECKS = scan-shift-lane scan-shift-top reset-x reset-x-lane reset-x-top
 
 ci-checks: check-slvt ci-route $(NETLIST_CHECKS)
 
-ci-bad-cases: check-slvt-bad-case check-ir-sum-bad-case check-flat-timing-bad-case ci-route-bad-case \
+ci-bad-cases: check-slvt-bad-case check-ir-sum-bad-case check-flat-timing-bad-case check-flat-timing-scan-bad-case \
+    ci-route-bad-case \
     ci-floorplan-bad-case scan-shift-bad-case reset-x-bad-case equivalence-bad-case ir-maps-bad-case \
     ir-pads-bad-case
 

@@ -206,6 +206,35 @@ if { [catch {
       -digits 1 > [file join $out $check.rpt]
   }
 
+  # SCAN PORTS
+  # The idle scan ports run between the block's ports and the partitions' chain ends with no spine register, so their
+  # setup is judged on its own as well, against a margin of 10 ps.
+  set scan_margin 10.0
+  set scan_patterns [expr { [info exists ::env(FLAT_SCAN_PORTS)] ? $::env(FLAT_SCAN_PORTS) : {scan_in* scan_out*} }]
+  set scan_worst ""
+  set scan_name ""
+  set scan_paths {}
+  foreach port [get_ports -quiet $scan_patterns] {
+    set side [expr { [get_property $port direction] eq "input" ? "-from" : "-to" }]
+    lappend scan_paths {*}[find_timing_paths $side $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+  }
+  if { [llength $scan_paths] == 0 } {
+    miss "no timed path at a scan port in $mode mode"
+  }
+  foreach path_end $scan_paths {
+    set slack [picoseconds [$path_end slack]]
+    if { $scan_worst eq "" || $slack < $scan_worst } {
+      set scan_worst $slack
+      set scan_name "[get_full_name [get_property $path_end startpoint]] to [get_full_name [get_property $path_end endpoint]]"
+    }
+  }
+  if { $scan_worst ne "" } {
+    puts [format "scan ports: setup WNS %.1f ps over %d paths, %s" $scan_worst [llength $scan_paths] $scan_name]
+    if { $scan_worst < $scan_margin } {
+      miss [format "scan port setup %.1f ps at %s in %s mode, under %.0f ps" $scan_worst $corner $mode $scan_margin]
+    }
+  }
+
   # UNCONSTRAINED AND UNANNOTATED
   # In shift the scan flops' enables are left out: sign-off holds scan_en there, so they are no endpoints of its, and
   # the false path above leaves them unconstrained here. The scan swap drives every scan flop's enable, and the clock

@@ -1,5 +1,5 @@
 .PHONY: check-slvt check-slvt-bad-case check-ir-sum check-ir-sum-bad-case check-flat-timing check-flat-timing-lane \
-    check-flat-timing-bad-case check-gds check-gds-bad-case gds-picture
+    check-flat-timing-bad-case check-flat-timing-scan-bad-case check-gds check-gds-bad-case gds-picture
 
 # INPUTS
 # Each check exits with 1 on a miss and 2 when it can't run, and writes to build/checks/.
@@ -111,6 +111,19 @@ check-flat-timing-bad-case:
 	FLAT_SPEF=tests/cases/flat_timing_bad_top.spef \
 	FLAT_BLOCK=mpm_lane FLAT_BLOCK_SPEF=tests/cases/flat_timing_bad_lane.spef \
 	    $(FLAT_TIMER) scripts/check_flat_timing.tcl; test $$? -eq 1
+
+# The same lane with the spine's ports taken for scan ports, whose output misses its setup, so that the scan port
+# margin must miss too
+check-flat-timing-scan-bad-case:
+	@mkdir -p $(CHECKS)/flat_scan_bad
+	FLAT_DESIGN=mpm FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=tests/cases/flat_timing_scan_bad.sdc \
+	FLAT_OUT=$(CHECKS)/flat_scan_bad FLAT_SCAN_PORTS="spine_in spine_out" \
+	FLAT_NETLISTS="tests/cases/flat_timing_bad_lane.v tests/cases/flat_timing_bad_top.v" \
+	FLAT_SPEF=tests/cases/flat_timing_bad_top.spef \
+	FLAT_BLOCK=mpm_lane FLAT_BLOCK_SPEF=tests/cases/flat_timing_bad_lane.spef \
+	    $(FLAT_TIMER) scripts/check_flat_timing.tcl > $(CHECKS)/flat_scan_bad/check.log 2>&1; \
+	    status=$$?; grep -E '^(scan ports|MISS: scan)' $(CHECKS)/flat_scan_bad/check.log; \
+	    test $$status -eq 1 && grep -q '^MISS: scan port setup' $(CHECKS)/flat_scan_bad/check.log
 
 # IR MAPS
 # Both rails of each level from its sign-off run, on a fixed scale up to the level's limit, at the typical corner's
