@@ -76,3 +76,80 @@ and ``top_whole9``, runs/make_signoff.rst). Attempt 2 shows that the spine's
 share of these paths can meet flat timing once the scan enable tree is
 repaired after routing. The miss stands in ``signoff/pending`` with this
 record.
+
+Chain ends beside the ports
+---------------------------
+
+The four attempts above worked on the spine's half of these paths. The lane's
+half was the larger: the chain end of ``scan_out[64]`` sat 280 um of wire
+from its pin, behind a clock gate, and its QN also drove 14 functional loads.
+The stitch cut the lane's serpentine into runs and gave each run's nearer end
+to a port, but every lane scan port is on the spine-facing edge, so most runs
+ended far inside the partition.
+
+Each chain now starts and ends at an ungated flop beside its own scan ports
+(``flow/common/scan_stitch.tcl``), the nearest by distance plus 2 um for each
+load that it drives, and the run cut from the serpentine lies between the two.
+Every other rule of the stitch holds: 300 flops a chain at most, one clock
+domain and edge, a clock gate's flops together, no chain ending on a
+synchronizer's first stage. The lane's 48 chains end 2.8 to 5.2 um from their
+ports (layout ``lane_full22``), mostly at the input and output port
+registers. At the top the spine's ungated flops stand farther from its ports,
+and its chains end 30 to 115 um from them.
+
+``make scan-port-delays`` gives the delay at SS between each chain's end flops
+and its scan ports, on the routed database and the flow's extraction, in the
+shift mode with ``scan_en`` free. At the top it also gives the spine's wire
+between a partition's scan pin and the block's port.
+
+===========================================  =======================  =======================  =======================
+Delay at SS, worst / best / mean (ps)        Before                   Chain ends               Chain ends and budgets
+                                             (``lane_full21``,        (``lane_full22``,        (``lane_full23``,
+                                             ``top_full31``)          ``top_full32``)          ``top_full34``)
+===========================================  =======================  =======================  =======================
+Lane, last flop to ``scan_out``              293.9 / 69.0 / 172.9     155.0 / 63.3 / 87.0      137.9 / 60.2 / 89.4
+Lane, ``scan_in`` to first flop              283.5 / 126.9 / 192.2    157.5 / 145.1 / 150.2    177.5 / 155.0 / 165.4
+Top, last flop to ``scan_out``               318.1 / 79.1 / 115.2     143.2 / 71.1 / 106.7     158.6 / 78.9 / 110.2
+Top, ``scan_in`` to first flop               244.0 / 153.6 / 184.7    228.8 / 122.5 / 199.5    227.6 / 115.4 / 201.5
+Spine wire, partition pin to ``scan_out``    197.1 / 93.1 / 137.5     211.8 / 109.7 / 152.4    212.1 / 112.5 / 157.6
+Spine wire, ``scan_in`` to partition pin     165.4 / 58.1 / 111.1     162.2 / 81.0 / 117.5     175.3 / 79.4 / 116.1
+===========================================  =======================  =======================  =======================
+
+The delay from a scan input to the first flop is mostly hold buffering: the
+input's minimum delay is 0 and the port registers are clocked late, so the
+flow's hold repair lengthens the path at FF. The chain ends at the lane's
+output port registers are clocked up to 85 ps after the registers' mean.
+
+The spine's wire now takes what the lane leaves it. The top's flow repairs
+only what misses its own constraints, with 25 ps in hand, so a faster lane
+end leaves the top's buffering on these paths weaker, and the spine's wire on
+one port varies by up to 80 ps between layouts. With the lane's end 240 ps
+after the registers' mean at most, the lane's scan output budget became 320 ps
+outside (the top's token, the spine's worst wire of ``top_full31`` and 23 ps)
+and its scan input budget 290 ps (the token, the worst input wire and 25 ps),
+so that the lane's repairs keep its half short. The plan's budget table gives
+the split.
+
+Flat timing on ``lane_full23`` and ``top_full34`` (the top with the scan
+enable stage of ``runs/mpm_scan_enable.rst``), with the extraction of
+sign-off timing runs of each (``--only parasitics,slack,electrical``: lane
+setup +12.6 ps and hold +8.3 ps, top +13.1 ps and +9.1 ps, electrical passing
+at both), passes all six sessions. The check now also gives the worst setup of
+the paths at the scan ports and asks 10 ps of it.
+
+==============  ===========  ==========  ========================
+Session         Setup        Hold        Scan ports, setup
+==============  ===========  ==========  ========================
+func, SS        +11.5 ps     +21.1 ps    +61.3 ps
+func, TT        +83.0 ps     +12.6 ps    +204.2 ps
+func, FF        +117.6 ps    +8.3 ps     +286.5 ps
+shift, SS       +236.5 ps    +21.1 ps    +5521.3 ps
+shift, TT       +379.2 ps    +12.6 ps    +5664.2 ps
+shift, FF       +456.5 ps    +8.3 ps     (over 5 ns)
+==============  ===========  ==========  ========================
+
+The worst scan port path at SS is ``u_lane2/u_input.port_data[51]`` into
+``scan_out[114]``, where ``scan_out[64]`` had read -0.6 ps. The worst setup
+overall is a lane input port into its spine register (``lane_valid[0]``),
+with the 25 ps that the top's flow keeps in hand less the difference between
+the two timers' readings.

@@ -59,3 +59,8 @@ top_full31,mpm,final,0.0092,0,0.0065,,0,,"release 1.0, clean checkout of commit 
 top_full40,mpm,final,0.0130,0,0.0038,,0,,"top_full28 made again: release 1.0 with a copy of the clock tree hook outside the project that adds the partition scan output buffers before the timing repair and takes out the 172 buffers after them, no scan enable stage; sign-off timing run top_whole16: setup +16.6 ps, hold +4.8 ps, electrical failed on 39 scan enable pins, worst 0.334 ns"
 top_full41,mpm,final,0.0130,0,0.0038,,0,,"as top_full40, with the scan enable stage after routing (commit baf5e19): 39 pins over the slew limit and 163 more over the margin, 6 buffers added and 6 cells sized, none over after, 9 s; sign-off timing run top_whole17: setup +14.4 ps, hold +4.4 ps, electrical pass; flat timing +3.2 ps at SS"
 top_full42,mpm,final,0.0092,0,0.0065,,0,,"release 1.0 with the scan enable stage (commit baf5e19): none over the slew limit and 114 over the margin, 5 buffers added and 5 cells sized, 8 s; sign-off timing run top_whole18: setup +17.0 ps, hold +6.1 ps, electrical pass (release as built, top_whole15: +20.8 ps, +6.1 ps); the port budgets' reference register moved"
+lane_full22,mpm_lane,final,0.0095,0,0.0097,,0,,"chains start and end at an ungated flop beside their ports (2.8 to 5.2 um); last flop to scan_out at SS 155.0 ps worst, 87.0 mean (lane_full21: 293.9, 172.9)"
+top_full32,mpm,final,-0.0045,,0.0034,,0,,"on lane_full22's views, the spine's chains ending at ungated flops 30 to 115 um from their ports; last flop to scan_out 143.2 ps worst (top_full31: 318.1); flow's worst match_ready into the output buffer"
+lane_full23,mpm_lane,final,0.0101,0,0.0085,,0,,"as lane_full22, scan budgets 290 ps in and 320 ps out; last flop to scan_out 137.9 ps worst; sign-off timing run: setup +12.6 ps, hold +8.3 ps, electrical pass"
+top_full33,mpm,final,0.0115,0,0.0112,,0,,"on lane_full23's views; sign-off timing run: setup +13.1 ps, hold +8.6 ps, electrical pass; flat timing passes every session, func SS +11.5 ps"
+top_full34,mpm,final,0.0115,0,0.0112,,0,,"as top_full33 with the scan enable stage (1 buffer added, 2 sized); sign-off timing run: setup +13.1 ps, hold +9.1 ps, electrical pass; flat timing passes every session, func SS +11.5 ps, scan ports +61.3 ps at SS"
