@@ -55,14 +55,16 @@ ci-bad-cases: check-slvt-bad-case check-ir-sum-bad-case check-flat-timing-bad-ca
 
 # SIGN-OFF
 # Both levels rebuilt to GDS with their views, a whole sign-off run of each, the lane first, the checks across both
-# levels and the merged GDS.
+# levels and the merged GDS. SIGNOFF_ARGS passes options to both runs, such as --record or --release.
 # Every step runs, and the target fails if any failed.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory views-top
 	status=0; \
-	signoff run signoff/mpm_lane.toml || status=1; \
-	signoff run signoff/mpm.toml || status=1; \
+	signoff run signoff/mpm_lane.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mpm.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-slvt check-ir-sum check-flat-timing ci-floorplan ci-route check-gds \
 	    $(NETLIST_CHECKS) \
 	    || status=1; \
