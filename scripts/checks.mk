@@ -210,26 +210,26 @@ clock-insertion:
 	done
 
 # SCAN PORT DELAYS
-# Delay at SS between each chain's end flops and its scan ports, on each level's routed database and extraction.
+# Delay at SS between each chain's end flops and its scan ports, on each level's routed database and extraction:
+# level, Liberty, LEF, routed folder and shift constraints.
+scan_port_delays = \
+	DELAY_LIBS="$(2)" DELAY_LEFS="$(3)" DELAY_DEF=$(4)/6_final.def DELAY_SPEF=$(4)/6_final.spef \
+	CONSTRAINTS_FILE=$(5) DELAY_TABLE=$(CHECKS)/scan_port_delays_$(1).csv \
+	    openroad -no_splash -exit scripts/scan_port_delays.tcl > $(CHECKS)/scan_port_delays_$(1).log 2>&1 \
+	    || { tail -5 $(CHECKS)/scan_port_delays_$(1).log; exit 2; }; \
+	grep -E "^(Mean|last|scan_in|partition)" $(CHECKS)/scan_port_delays_$(1).log
+
 .PHONY: scan-port-delays scan-port-delays-lane scan-port-delays-top
 scan-port-delays: scan-port-delays-lane scan-port-delays-top
 
 scan-port-delays-lane:
 	@mkdir -p $(CHECKS)
-	DELAY_LIBS="$(slow_libs) $(foreach name,$(lane_MACROS),$(ASAP7)/lib/NLDM/$(name).lib)" \
-	DELAY_LEFS="$(cell_lefs) $(foreach name,$(lane_MACROS),$(ASAP7)/lef/$(name).lef)" \
-	DELAY_DEF=$(LANE_ROUTED)/6_final.def DELAY_SPEF=$(LANE_ROUTED)/6_final.spef \
-	CONSTRAINTS_FILE=constraints/mpm_lane_shift.sdc DELAY_TABLE=$(CHECKS)/scan_port_delays_lane.csv \
-	    openroad -no_splash -exit scripts/scan_port_delays.tcl > $(CHECKS)/scan_port_delays_lane.log 2>&1 \
-	    || { tail -5 $(CHECKS)/scan_port_delays_lane.log; exit 2; }
-	@echo "Lane, SS:"; grep -E "^(Mean|last|scan_in|partition)" $(CHECKS)/scan_port_delays_lane.log
+	@echo "Lane, SS:"
+	@$(call scan_port_delays,lane,$(slow_libs) $(foreach name,$(lane_MACROS),$(ASAP7)/lib/NLDM/$(name).lib),\
+	    $(cell_lefs) $(foreach name,$(lane_MACROS),$(ASAP7)/lef/$(name).lef),$(LANE_ROUTED),constraints/mpm_lane_shift.sdc)
 
 scan-port-delays-top:
 	@mkdir -p $(CHECKS)
-	DELAY_LIBS="$(slow_libs) $(LANE_VIEWS)/mpm_lane_slow.lib $(ASAP7)/lib/NLDM/fakeram7_2048x39.lib" \
-	DELAY_LEFS="$(cell_lefs) $(LANE_LEF) $(ASAP7)/lef/fakeram7_2048x39.lef" \
-	DELAY_DEF=$(TOP_ROUTED)/6_final.def DELAY_SPEF=$(TOP_ROUTED)/6_final.spef \
-	CONSTRAINTS_FILE=constraints/mpm_shift.sdc DELAY_TABLE=$(CHECKS)/scan_port_delays_top.csv \
-	    openroad -no_splash -exit scripts/scan_port_delays.tcl > $(CHECKS)/scan_port_delays_top.log 2>&1 \
-	    || { tail -5 $(CHECKS)/scan_port_delays_top.log; exit 2; }
-	@echo "Top, SS:"; grep -E "^(Mean|last|scan_in|partition)" $(CHECKS)/scan_port_delays_top.log
+	@echo "Top, SS:"
+	@$(call scan_port_delays,top,$(slow_libs) $(LANE_VIEWS)/mpm_lane_slow.lib $(ASAP7)/lib/NLDM/fakeram7_2048x39.lib,\
+	    $(cell_lefs) $(LANE_LEF) $(ASAP7)/lef/fakeram7_2048x39.lef,$(TOP_ROUTED),constraints/mpm_shift.sdc)
