@@ -195,3 +195,60 @@ clock-insertion:
 	        sed -n '/^mpm, /,$$p' $$log; \
 	    done; \
 	done
+
+# DROP ESTIMATE OF A LAYOUT
+# The flow's own grid analysis of a level's routed DEF, between sign-off runs, with the instance power of that level's
+# sign-off run. The top takes each partition at its own run's power and the bumps as sources. IR_SPOTS names
+# instances whose drop is printed beside each rail's worst.
+IR_ESTIMATE_DIR ?= $(CHECKS)/ir_estimate
+IR_ESTIMATE_LANE_DEF ?= $(LANE_ROUTED)/6_final.def
+IR_ESTIMATE_TOP_DEF ?= $(TOP_ROUTED)/6_final.def
+IR_ESTIMATE_BUMPS ?= flow/mpm/bumps.toml
+IR_SPOTS ?=
+limits_macro_mw = $(shell python3 -c "import tomllib; \
+    print(' '.join(f'{k} {v}' for k, v in tomllib.load(open('$(1)', 'rb'))['power']['macro_mw'].items()))")
+run_power_mw = $(shell python3 -c "import json; print(json.load(open('$(1)/report.json'))['figures']['power_mw'])")
+
+.PHONY: ir-estimate-lane ir-estimate-top
+ir-estimate-lane:
+	@mkdir -p $(IR_ESTIMATE_DIR)/mpm_lane
+	IR_DEF=$(IR_ESTIMATE_LANE_DEF) IR_POWER=$(IR_LANE)/power/instances.tsv IR_SUPPLY=$(IR_SUPPLY) \
+	IR_MACRO_MW="$(call limits_macro_mw,signoff/mpm_lane.limits.toml)" IR_LEFS="$(LANE_MACRO_LEFS)" \
+	IR_OUT=$(IR_ESTIMATE_DIR)/mpm_lane IR_SPOTS="$(IR_SPOTS)" \
+	    openroad -no_splash -exit scripts/ir_estimate.tcl > $(IR_ESTIMATE_DIR)/mpm_lane/estimate.log 2>&1 \
+	    || { tail -3 $(IR_ESTIMATE_DIR)/mpm_lane/estimate.log; exit 2; }
+	grep -E '^(Instance power:|VDD |VSS )' $(IR_ESTIMATE_DIR)/mpm_lane/estimate.log
+
+ir-estimate-top:
+	@mkdir -p $(IR_ESTIMATE_DIR)/mpm
+	IR_DEF=$(IR_ESTIMATE_TOP_DEF) IR_POWER=$(IR_TOP)/power/instances.tsv IR_SUPPLY=$(IR_SUPPLY) \
+	IR_MACRO_MW="$(call limits_macro_mw,signoff/mpm.limits.toml) mpm_lane $(call run_power_mw,$(IR_LANE))" \
+	IR_LEFS="$(LANE_LEF) $(IR_LEFS)/fakeram7_2048x39.lef" IR_BUMPS=$(IR_ESTIMATE_BUMPS) \
+	IR_OUT=$(IR_ESTIMATE_DIR)/mpm IR_SPOTS="$(IR_SPOTS)" \
+	    openroad -no_splash -exit scripts/ir_estimate.tcl > $(IR_ESTIMATE_DIR)/mpm/estimate.log 2>&1 \
+	    || { tail -3 $(IR_ESTIMATE_DIR)/mpm/estimate.log; exit 2; }
+	grep -E '^(Instance power:|VDD |VSS )' $(IR_ESTIMATE_DIR)/mpm/estimate.log
+
+# SLACK NEAR A SPOT
+# Setup at SS and hold at FF of the paths through the cells within 10 um of each point of SPOT_POINTS (x y pairs), on
+# each level's routed DEF with the flow's extraction.
+SPOT_POINTS ?=
+SPOT_RADIUS ?= 10
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+spot_cell_libs = $(foreach vt,R L SL,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_2*.lib*))
+spot_session = SPOT_DEF=$(1)/6_final.def SPOT_SPEF=$(1)/6_final.spef SPOT_SDC=$(1)/6_final.sdc SPOT_LEFS="$(2)" \
+	SPOT_SLOW_LIBS="$(call spot_cell_libs,SS) $(3)" SPOT_FAST_LIBS="$(call spot_cell_libs,FF) $(4)" \
+	SPOT_RADIUS=$(SPOT_RADIUS) SPOT_POINTS="$(SPOT_POINTS)" openroad -no_splash -exit scripts/spot_slack.tcl
+
+.PHONY: spot-slack-lane spot-slack-top
+spot-slack-lane:
+	@mkdir -p $(CHECKS)
+	$(call spot_session,$(LANE_ROUTED),$(LANE_MACRO_LEFS),$(LANE_MACRO_LEFS:$(FLOW_HOME)/platforms/asap7/lef/%.lef=$(NLDM)/%.lib),$(LANE_MACRO_LEFS:$(FLOW_HOME)/platforms/asap7/lef/%.lef=$(NLDM)/%.lib)) \
+	    > $(CHECKS)/spot_slack_lane.log 2>&1 || { tail -3 $(CHECKS)/spot_slack_lane.log; exit 2; }
+	grep '^Spot' $(CHECKS)/spot_slack_lane.log
+
+spot-slack-top:
+	@mkdir -p $(CHECKS)
+	$(call spot_session,$(TOP_ROUTED),$(LANE_LEF) $(IR_LEFS)/fakeram7_2048x39.lef,$(dir $(LANE_LEF))mpm_lane_slow.lib $(NLDM)/fakeram7_2048x39.lib,$(dir $(LANE_LEF))mpm_lane_fast.lib $(NLDM)/fakeram7_2048x39.lib) \
+	    > $(CHECKS)/spot_slack_top.log 2>&1 || { tail -3 $(CHECKS)/spot_slack_top.log; exit 2; }
+	grep '^Spot' $(CHECKS)/spot_slack_top.log
