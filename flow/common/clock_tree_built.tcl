@@ -48,8 +48,119 @@ foreach entry $::sram_clock_pins {
         [$best getName] [ord::dbu_to_microns $best_distance]]
     incr count
 }
+
+# CLOCK BUFFER PADDING
+# A strong clock buffer draws more current than any other cell of its row, and the legaliser packed others beside it on
+# the same followpin stretch between two straps: the lane's worst drop was its filter's root buffer with a BUFx12f
+# abutting it (run lane_whole14). Each master that CLOCK_BUFFER_PADDING names keeps that many free sites on each side
+# of every tree buffer of that master, so that it has its stretch of rail mostly to itself.
+set padding [expr {[info exists ::env(CLOCK_BUFFER_PADDING)] ? $::env(CLOCK_BUFFER_PADDING) : ""}]
+foreach {master sites} $padding {
+    set buffers [get_cells -quiet -filter "ref_name == $master" clkbuf_*]
+    if {[llength $buffers] > 0} {
+        set_placement_padding -instances $buffers -left $sites -right $sites
+    }
+    puts "Clock tree: [llength $buffers] buffers of $master padded by $sites sites"
+}
+
+# CLOCK BUFFERS ON THE STRAPS
+# Padding alone let the legaliser move the lane's other filter root buffer off the M5 pair that it had straddled, and
+# its drop rose (layout lane_full35), and centring such buffers without holding them left it there (lane_full36). Each
+# tree buffer of a master that CLOCK_BUFFER_ON_STRAPS names is therefore centred on the nearest M5 pair that crosses
+# its row, where its current reaches the straps at once, and held there while the other cells are legalised around it.
+# A buffer whose place would overlap a fixed cell or a buffer already placed so is left to the legaliser.
+set strap_masters [expr {[info exists ::env(CLOCK_BUFFER_ON_STRAPS)] ? $::env(CLOCK_BUFFER_ON_STRAPS) : ""}]
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] > [$box getDY]} {
+                continue
+            }
+            lappend straps [list $net_name [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+    }
+}
+set rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ni $strap_masters} {
+        continue
+    }
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set width [$box getDX]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set nearest {}
+    foreach net_name {VDD VSS} {
+        set reference [expr {$net_name eq "VDD" ? $centre_x : [lindex $nearest 0]}]
+        set best ""
+        foreach strap $straps {
+            lassign $strap strap_net x low high
+            if {$strap_net ne $net_name || $low > $y || $high < [$box yMax]} {
+                continue
+            }
+            if {$best eq "" || abs($x - $reference) < abs($best - $reference)} {
+                set best $x
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lappend nearest $best
+    }
+    if {[llength $nearest] < 2 || ![dict exists $rows $y]} {
+        continue
+    }
+    lassign $nearest vdd_x vss_x
+    set segment {}
+    foreach candidate [dict get $rows $y] {
+        if {[lindex $candidate 0] <= [$box xMin] && [$box xMax] <= [lindex $candidate 1]} {
+            set segment $candidate
+        }
+    }
+    if {$segment eq ""} {
+        continue
+    }
+    lassign $segment row_start row_end site
+    set x [expr {$row_start + round(((($vdd_x + $vss_x) / 2) - $width / 2 - $row_start) / double($site)) * $site}]
+    if {$x < $row_start || $x + $width > $row_end} {
+        continue
+    }
+    set free 1
+    foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+        lassign $span low high
+        if {$x < $high && $x + $width > $low} {
+            set free 0
+            break
+        }
+    }
+    if {!$free} {
+        continue
+    }
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+puts "Clock tree: [llength $held] buffers centred on their nearest M5 pair"
+
 global_connect
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE

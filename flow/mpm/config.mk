@@ -68,6 +68,9 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
     -max_skew 25 -sink_clustering_size 16 -sink_clustering_max_diameter 30 -distance_between_buffers 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/clock_tree_built.tcl
+# The strong tree buffers keep others off their stretch of rail, as in the lane. They are not also centred on the M5
+# pairs here, since that moved the spine's tree enough for match_ready to miss setup by 2.1 ps (layout top_full50).
+export CLOCK_BUFFER_PADDING = BUFx24_ASAP7_75t_L 15 BUFx12f_ASAP7_75t_L 21 BUFx8_ASAP7_75t_L 8
 # match_ready gets a port buffer like the scan inputs, since sign-off asks a buffer between each port and its logic,
 # and the hold repair's first buffer there stood in for one only by chance (layout top_full13).
 export PORT_BUFFER_INPUTS = scan_in* match_ready

@@ -15,6 +15,35 @@ add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
+# ROW ENDS AT THE RULE SRAMS
+# The rows stop at each rule SRAM's halo, and a row end fed from one side drops the most: the spine's worst pins in
+# run top_whole9, a BUFx12f of the clock tree and a register, sat at the west end of the rows east of u_rule_ram1,
+# 4.1 um from the first M5 pair. Each such row end gets a pair of its own just inside it, unless a regular pair
+# already stands within 1 um of it.
+set pair 0.312
+set halo $::env(MACRO_ROWS_HALO_X)
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} continue
+  set box [$inst getBBox]
+  set row_ends [list [expr {[ord::dbu_to_microns [$box xMin]] - $halo}] -1 \
+    [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] 1]
+  foreach {row_end inwards} $row_ends {
+    set start [expr {$inwards > 0 ? $row_end + 0.1 : $row_end - 0.1 - $pair}]
+    set nearest [expr {0.3 + round(($row_end - 0.3) / 5.4) * 5.4}]
+    set covered 0
+    foreach regular [list [expr {$nearest - 5.4}] $nearest [expr {$nearest + 5.4}]] {
+      set inside [expr {$inwards > 0 ? $regular - $row_end : $row_end - $regular - $pair}]
+      if {$inside >= 0 && $inside <= 1.0} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      set offset [expr {round($start / 0.048) * 0.048}]
+      add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 1000 -offset $offset
+    }
+  }
+}
+
 # M7 STRAPS
 # The M7 straps stand over the partitions' supply pads, with the pads' width
 # and positions. The west partitions sit at the die's west edge, and the east
