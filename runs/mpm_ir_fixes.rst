@@ -7,9 +7,12 @@ are 0.8% for the lane and 1.6% for the top, 2.4% in sum. Sign-off figures name
 their whole run; figures marked (est.) come from the flow's own grid analysis
 (OpenROAD's ``analyze_power_grid`` with the bumps as sources and the instance
 power of a sign-off run), which read the first top layout within 0.7 mV of
-sign-off. Slack near a spot is the worst of the pins of the cells within
-10 um, from the flow's extraction of the routed layout, setup at SS and hold
-at FF.
+sign-off. Later estimates are ``make ir-estimate-lane`` and ``make
+ir-estimate-top``, the same analysis on a routed layout, which read the
+release's layouts within 0.08 mV of lane_whole14 and top_whole9. Slack near a
+spot is the worst of the pins of the cells within 10 um, from the flow's
+extraction of the routed layout, setup at SS and hold at FF (``make
+spot-slack-lane`` and ``spot-slack-top`` for the later figures).
 
 Fixes
 -----
@@ -24,12 +27,16 @@ Fixes
 2. Top meshes. M8 and M9 went from 1.6 um straps every 10 um a rail to 2.0 um
    every 6 um, the widest straps and least spacing that the rules allow, and
    the bumps' pads cover three straps of their rail instead of two. It went in
-   with fix 1, and no run separates the two.
+   with fix 1, and a later estimate separates the two (Pads and meshes apart).
 3. M7 density. Pads and M7 straps went from every 5.4 um to every 2.7 um a
    rail, for the partitions' far corners (review case DR-17).
 4. The lane's hot spot, a clock buffer where the filter's gated branches meet
    (``clkbuf_3_4__f__014216_`` at (109.4, 31.6)), was not changed: with the
    pads the lane's worst drop stayed within its share.
+5. Clock buffers at the hot spots, after release 1.0. The tree's strong
+   buffers are padded at both levels, the lane's are centred on the M5 pairs,
+   and the top's rows beside the rule SRAMs get M5 pairs at their ends
+   (Clock buffers at the hot spots).
 
 =================================  ======================  =====================  ====================
 Spot                               Before                  After fixes 1 and 2    After fix 3
@@ -64,6 +71,136 @@ come from the layouts around them, which were rebuilt with the other changes
 of the same runs (the spine clocked at the lanes' mean, the lanes' match port
 budget). No fix cost timing that a later run did not recover.
 
+Clock buffers at the hot spots
+------------------------------
+
+After release 1.0 the worst pin of each level was at a clock buffer. In the
+lane (lane_whole14) the filter's root buffer ``clkbuf_0__014218_``, a BUFx24
+drawing 49.8 uW, read 3.29 mV on VDD at (111.0, 19.2). The BUFx12f
+``clkbuf_leaf_22_clk`` (11.3 uW) sat beside it in the next row, sharing its
+rail, and the lookup registers around them (SDFHx4, 7 to 9 uW each) read only
+1.3 to 1.8 mV. The drop was therefore the followpin stretch between two M5
+pairs carrying both buffers' current, not the grid above it. Within 5 um of
+the spot the clock buffers draw 0.16 mW of 0.71 mW, the registers most of the
+rest. The filter's second root buffer, ``clkbuf_0__014217_`` (39.1 uW) at
+(105.5, 34.3) under a reserved M6 band, read 2.72 / 2.96 mV.
+
+At the top (top_whole9) the worst pins, ``hop_data_reg[69]`` (2.0 uW) on VDD
+and the BUFx12f ``clkbuf_14_1__f_clk`` (23.5 uW) on VSS, sat at the west end
+of the rows east of ``u_rule_ram1``. These rows stop at the SRAM's 2 um halo,
+and the first M5 pair inside them stands 4.1 um away, so the row end is fed
+from one side only. The other row ends at the rule SRAMs are alike, such as
+``clkbuf_11_7_0_clk`` at (239.8, 230.6).
+
+The fixes, in flow/common/clock_tree_built.tcl and flow/mpm/pdn.tcl:
+
+- Every BUFx24, BUFx12f and BUFx8 of the tree gets 15, 21 and 8 sites of
+  placement padding on each side, at both levels. A strong buffer with its
+  padding then spans the 3.24 um between two of the lane's M5 pairs.
+- In the lane, each BUFx24 and BUFx12f is also centred on its nearest M5 pair
+  and held there while the other cells are legalised. 433 of the 511 found a
+  free place. The lane's tree is otherwise the release's, cell for cell.
+- At the top, each row end at a rule SRAM gets an M5 pair just inside it, as
+  the lane's row ends already have. The top's buffers are padded but not
+  centred (top_full50 below). top_full54 is top_full51 built again after the
+  trials below, the same DEF.
+
+Drop, estimates on the power of lane_whole14 and top_whole9:
+
+=================================  ======================  ======================
+Spot                               Before                  After
+=================================  ======================  ======================
+Lane, ``clkbuf_0__014218_``,       3.29 mV (lane_whole14)  2.48 mV (est.,
+(111.0, 19.2), VDD                 3.37 mV (est.,          lane_full37)
+                                   lane_full21)
+Lane, ``clkbuf_0__014217_``,       2.72 / 2.96 mV          2.45 / 2.89 mV (est.,
+(105.5, 34.3), VDD / VSS           (lane_whole14)          lane_full37)
+Lane, worst VDD / VSS              3.29 / 3.03 mV          3.00 / 3.03 mV (est.,
+                                   (lane_whole14)          lane_full37), the
+                                                           carry SRAMs
+Top, (240.3, 96.7), VDD / VSS      5.77 / 5.03 mV          1.99 / 1.66 mV (est.,
+                                   (top_whole9)            top_full54)
+Top, (239.8, 230.6), VDD / VSS     4.31 / 4.59 mV (est.,   1.35 / 2.23 mV (est.,
+                                   top_full31)             top_full54)
+Top, worst VDD / VSS               5.77 / 5.03 mV,         3.34 / 5.18 mV,
+                                   0.82% / 0.72%           0.48% / 0.74% (est.,
+                                   (top_whole9)            top_full54)
+=================================  ======================  ======================
+
+Slack near the spots, flow's extraction, before (layouts lane_full21 and
+top_full31, the release) and after (lane_full37 and top_full54):
+
+=================================  ======================  ======================
+Spot                               Setup SS, before/after  Hold FF, before/after
+=================================  ======================  ======================
+(111.0, 19.2), lane                +22.0 / +11.1 ps        +10.5 / +9.3 ps
+(109.4, 31.6), lane                +24.0 / +16.4 ps        +9.7 / +9.9 ps
+(105.5, 34.3), lane                +24.0 / +17.9 ps        +10.5 / +9.9 ps
+(240.3, 96.7), top                 +42.9 / +59.7 ps        +19.0 / +20.2 ps
+(239.8, 230.6), top                +66.9 / +63.4 ps        +18.4 / +17.4 ps
+Lane, whole (flow)                 +9.9 / +8.1 ps          +9.6 / +9.9 ps
+Top, whole (flow)                  +9.2 / +13.2 ps         +6.5 / +4.0 ps
+=================================  ======================  ======================
+
+The lane's fix costs setup near its spots, up to 10.9 ps at (111.0, 19.2),
+where moved root buffers change the filter's clock arrivals, and 1.8 ps of the
+lane's worst setup. All of it is still met, and hold is unchanged. The top
+lost 2.5 ps of hold at FF in the flow, still met. Both layouts route with no
+violation.
+
+Attempts that were not kept:
+
+- lane_full35, padding alone. The root buffer read 2.48 mV, but the legaliser
+  moved ``clkbuf_0__014217_`` 0.8 um off the M5 pair that it had straddled,
+  and it became the lane's worst, 3.39 mV on VSS (est.).
+- lane_full36, buffers centred but not held. The legaliser put that buffer
+  back, 3.65 mV (est.). A first try of the held version looked up each row by
+  its height alone, found the segment beyond the carry SRAM and centred 55
+  buffers. It was stopped during routing and is not a layout.
+- top_full50, padding and centring at the top. The spine's tree moved enough
+  that match_ready missed setup into ``u_out_buffer`` by 2.1 ps.
+- top_full52, the spine's M5 straps extended to the die's edges (below). They
+  still stopped short of the top row's rail, and the scan port buffers there
+  read 6.84 mV (est.), against 5.18 mV in top_full51.
+- top_full53, the spine's top row removed (below). match_ready missed setup by
+  19.4 ps.
+
+The top's new worst VSS pin is a scan port buffer in the spine's top row,
+``port_buffer_65`` at (243.2, 351.5), 5.18 mV (est.). That row lies on the
+die's north edge, where the M5 scan pins keep the straps off the row's outer
+rail, which is fed only at x = 205.5 and 216.3 um. The release placed no cell
+with power there. It stays within the top's share, and is left as it is.
+
+Pads and meshes apart
+---------------------
+
+One layout separates fixes 1 and 2: the release's top (top_full31) with the
+M8 and M9 meshes as they were before, 1.6 um straps every 10 um a rail and
+each bump's pad over two straps of its rail, and everything below M8 as
+released, the pads every 2.7 um included. Its grid came from the top's
+floorplan step with only those two meshes changed (the bump points that
+flow/mpm/bumps.py gives for it equal the old flow/mpm/bumps.toml), and it took
+the place of the release's grid in a copy of the routed DEF (layout
+top_full55). Below M7 the two grids are the same shape for shape. Estimates on
+the power of top_whole9:
+
+=================================  ======================  ======================
+Figure                             Old meshes, new pads    Release
+                                   (top_full55)            (top_full31)
+=================================  ======================  ======================
+Sign-off's model, VDD / VSS        6.66 / 7.09 mV,         5.77 / 5.02 mV,
+                                   0.95% / 1.01%           0.82% / 0.72%
+Pads' own current, pads            18.00 / 19.68 mV,       9.89 / 8.94 mV,
+                                   2.57% / 2.81%           1.41% / 1.28%
+Pads' own current, spine pins      11.86 / 14.38 mV        8.63 / 7.91 mV
+=================================  ======================  ======================
+
+From top_whole6's 19.7 / 23.1 mV, the pads (with fix 3) took sign-off's
+figure to 6.66 / 7.09 mV, and the meshes took off a further 0.9 / 2.1 mV.
+Sign-off's single node for each partition hides most of what the meshes do.
+With each pad drawing the current of the cells beneath it, the meshes halve
+the drop at the pads, and the old ones would miss the top's 1.6% share.
+
 Pads' own current
 -----------------
 
@@ -80,8 +217,13 @@ changed.
 Not run
 -------
 
-- No run separates fixes 1 and 2.
-- The lane's hot spot was not cleared by spreading clock buffers (fix 4).
+- The opposite split to top_full55, the old pads under the new meshes, was
+  not run. It needs a lane with its M6 straps as supply pins.
+- No whole sign-off run has been made on lane_full37 and top_full54. The top's
+  estimate for top_full54 is the weaker one: its tree differs from the
+  release's, so most clock buffers draw their master's mean power of
+  top_whole9, and ``make ir-pads`` there, which matches power by name, is not
+  comparable at the spine's pins (its pads read 9.89 / 8.95 mV, as before).
 - The pads' estimate takes each cell's power at its nearest pad; the partition's
   own grid spreads it over a few pads, so the estimate's hot spots are
   pessimistic and its averages are not.
