@@ -73,3 +73,6 @@ top_full52,mpm,final,0.0132,0,0.0040,,0,,"as top_full51, the spine's M5 straps e
 top_full53,mpm,final,-0.0194,-0.340,0.0031,,0,,"as top_full51, the spine's top row removed; match_ready -19.4 ps; not kept"
 top_full54,mpm,final,0.0132,0,0.0040,,0,,"top_full51 built again, the same DEF; the layout of the record's after figures"
 top_full55,mpm,pdn,,,,,,,"grid only: the release's floorplan step with the old M8 and M9 meshes, in place of the grid of top_full31's routed DEF; 6.66 / 7.09 mV, with the pads' own current 18.00 / 19.68 mV (est.)"
+lane_full24,mpm_lane,final,-0.0123,-0.1283,0.0040,,0,,"lane_full23 with the clock buffer padding and centring of lane_full37 (every BUFx24, BUFx12f and BUFx8 padded, BUFx24 and BUFx12f centred on M5 pairs); global route ended at -37.2 ps after repair, u_rank.prefix_counts[0] into u_rank.base_block_total[6] through moved clock branches; not kept"
+lane_full25,mpm_lane,final,0.0082,0,0.0040,,0,,"lane_full23 with only the tree's BUFx24 padded by 15 sites and 107 of 129 centred on their nearest M5 pair; worst hold u_filter.count_candidates[416] into [436]"
+top_full35,mpm,final,0.0116,0,0.0072,,0,,"on lane_full25's views, with the scan enable stage and the clock buffer padding (BUFx24, BUFx12f, BUFx8) and the M5 pairs at the rule SRAMs' row ends; sign-off timing run: setup +18.9 ps, hold +5.4 ps, electrical pass (lane_full25's: +13.5 ps, +3.5 ps, pass); an earlier start on lane_full24 was stopped in the tree stage"

@@ -64,10 +64,11 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
     -max_skew 25 -sink_clustering_size 16 -sink_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/clock_tree_built.tcl
-# The strong tree buffers are padded so that each, with its padding, spans the 3.24 um between two M5 pairs (60 sites),
-# and the leaves' BUFx8 keep a little room.
-export CLOCK_BUFFER_PADDING = BUFx24_ASAP7_75t_L 15 BUFx12f_ASAP7_75t_L 21 BUFx8_ASAP7_75t_L 8
-export CLOCK_BUFFER_ON_STRAPS = BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The tree's BUFx24, the gated branches' roots at the filter's hot spot, are padded so that each, with its padding,
+# spans the 3.24 um between two M5 pairs (60 sites), and held centred on a pair. Padding and centring the BUFx12f and
+# BUFx8 as well moved so much of the tree that the rank stage missed setup by 12.3 ps at SS (layout lane_full24).
+export CLOCK_BUFFER_PADDING = BUFx24_ASAP7_75t_L 15
+export CLOCK_BUFFER_ON_STRAPS = BUFx24_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 # A port's own buffer stands within 10 um of its pin, so that the top sees a strong driver at each output pin.
 export PORT_BUFFER_REACH = 10
