@@ -105,18 +105,20 @@ The fixes, in flow/common/clock_tree_built.tcl and flow/mpm/pdn.tcl:
   centred (top_full50 below). top_full54 is top_full51 built again after the
   trials below, the same DEF.
 
-Drop, estimates on the power of lane_whole14 and top_whole9:
+Drop, from lane_whole25 (sign-off's ir check alone, on lane_full37) and
+estimates on the power of lane_whole14 and top_whole9:
 
 =================================  ======================  ======================
 Spot                               Before                  After
 =================================  ======================  ======================
-Lane, ``clkbuf_0__014218_``,       3.29 mV (lane_whole14)  2.48 mV (est.,
-(111.0, 19.2), VDD                 3.37 mV (est.,          lane_full37)
-                                   lane_full21)
-Lane, ``clkbuf_0__014217_``,       2.72 / 2.96 mV          2.45 / 2.89 mV (est.,
-(105.5, 34.3), VDD / VSS           (lane_whole14)          lane_full37)
-Lane, worst VDD / VSS              3.29 / 3.03 mV          3.00 / 3.03 mV (est.,
-                                   (lane_whole14)          lane_full37), the
+Lane, ``clkbuf_0__014218_``,       3.29 mV (lane_whole14)  2.46 mV (lane_whole25)
+(111.0, 19.2), VDD                 3.37 mV (est.,          2.48 mV (est.,
+                                   lane_full21)            lane_full37)
+Lane, ``clkbuf_0__014217_``,       2.72 / 2.96 mV          2.42 / 2.82 mV
+(105.5, 34.3), VDD / VSS           (lane_whole14)          (lane_whole25)
+Lane, worst VDD / VSS              3.29 / 3.03 mV,         3.00 / 3.03 mV,
+                                   0.47% / 0.43%           0.43% / 0.43%
+                                   (lane_whole14)          (lane_whole25), the
                                                            carry SRAMs
 Top, (240.3, 96.7), VDD / VSS      5.77 / 5.03 mV          1.99 / 1.66 mV (est.,
                                    (top_whole9)            top_full54)
@@ -126,6 +128,12 @@ Top, worst VDD / VSS               5.77 / 5.03 mV,         3.34 / 5.18 mV,
                                    0.82% / 0.72%           0.48% / 0.74% (est.,
                                    (top_whole9)            top_full54)
 =================================  ======================  ======================
+
+lane_whole25 read 3.00 mV (0.429%) on VDD at ``u_carry.u_carry_low`` and
+3.03 mV (0.432%) on VSS at ``u_carry.u_carry_high``, with 91.0 mW in the
+cells and SRAMs before the SRAMs' added power (90.9 mW in lane_whole14). With
+the top's estimate the two levels add up to 0.91% on VDD and 1.17% on VSS,
+against 2.4%.
 
 Slack near the spots, flow's extraction, before (layouts lane_full21 and
 top_full31, the release) and after (lane_full37 and top_full54):
@@ -219,8 +227,9 @@ Not run
 
 - The opposite split to top_full55, the old pads under the new meshes, was
   not run. It needs a lane with its M6 straps as supply pins.
-- No whole sign-off run has been made on lane_full37 and top_full54. The top's
-  estimate for top_full54 is the weaker one: its tree differs from the
+- No whole sign-off run has been made on lane_full37 and top_full54, and
+  lane_whole25 ran the ir check alone. The top's estimate for top_full54 is
+  the weaker one: its tree differs from the
   release's, so most clock buffers draw their master's mean power of
   top_whole9, and ``make ir-pads`` there, which matches power by name, is not
   comparable at the spine's pins (its pads read 9.89 / 8.95 mV, as before).
