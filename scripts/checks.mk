@@ -213,7 +213,7 @@ run_power_mw = $(shell python3 -c "import json; print(json.load(open('$(1)/repor
 ir-estimate-lane:
 	@mkdir -p $(IR_ESTIMATE_DIR)/mpm_lane
 	IR_DEF=$(IR_ESTIMATE_LANE_DEF) IR_POWER=$(IR_LANE)/power/instances.tsv IR_SUPPLY=$(IR_SUPPLY) \
-	IR_MACRO_MW="$(call limits_macro_mw,signoff/mpm_lane.limits.toml)" IR_LEFS="$(LANE_MACRO_LEFS)" \
+	IR_MACRO_MW="$(call limits_macro_mw,signoff/mpm_lane.limits.toml)" IR_MACRO_LEFS="$(LANE_MACRO_LEFS)" \
 	IR_OUT=$(IR_ESTIMATE_DIR)/mpm_lane IR_SPOTS="$(IR_SPOTS)" \
 	    openroad -no_splash -exit scripts/ir_estimate.tcl > $(IR_ESTIMATE_DIR)/mpm_lane/estimate.log 2>&1 \
 	    || { tail -3 $(IR_ESTIMATE_DIR)/mpm_lane/estimate.log; exit 2; }
@@ -223,7 +223,7 @@ ir-estimate-top:
 	@mkdir -p $(IR_ESTIMATE_DIR)/mpm
 	IR_DEF=$(IR_ESTIMATE_TOP_DEF) IR_POWER=$(IR_TOP)/power/instances.tsv IR_SUPPLY=$(IR_SUPPLY) \
 	IR_MACRO_MW="$(call limits_macro_mw,signoff/mpm.limits.toml) mpm_lane $(call run_power_mw,$(IR_LANE))" \
-	IR_LEFS="$(LANE_LEF) $(IR_LEFS)/fakeram7_2048x39.lef" IR_BUMPS=$(IR_ESTIMATE_BUMPS) \
+	IR_MACRO_LEFS="$(LANE_LEF) $(IR_LEFS)/fakeram7_2048x39.lef" IR_BUMPS=$(IR_ESTIMATE_BUMPS) \
 	IR_OUT=$(IR_ESTIMATE_DIR)/mpm IR_SPOTS="$(IR_SPOTS)" \
 	    openroad -no_splash -exit scripts/ir_estimate.tcl > $(IR_ESTIMATE_DIR)/mpm/estimate.log 2>&1 \
 	    || { tail -3 $(IR_ESTIMATE_DIR)/mpm/estimate.log; exit 2; }

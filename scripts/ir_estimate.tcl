@@ -1,15 +1,16 @@
 # STATIC DROP OF A ROUTED LAYOUT
-# A quick estimate between sign-off runs. The layout's DEF (IR_DEF) gets each instance's power from a sign-off run's
-# power table (IR_POWER), plus the added power of IR_MACRO_MW (master and mW pairs: the SRAMs' figures of the limits,
-# and at the top each partition's own run). The supply pins are the sources, as sign-off feeds a partition, or with
-# IR_BUMPS the bumps' points of that file. The drop at each pin goes to IR_OUT/NET.voltage.csv.
+# A quick estimate between sign-off runs. The layout's DEF (IR_DEF), read with the macros' LEFs (IR_MACRO_LEFS), gets
+# each instance's power from a sign-off run's power table (IR_POWER), plus the added power of IR_MACRO_MW (master and
+# mW pairs: the SRAMs' figures of the limits, and at the top each partition's own run). The supply pins are the
+# sources, as sign-off feeds a partition, or with IR_BUMPS the bumps' points of that file. The drop at each pin goes
+# to IR_OUT/NET.voltage.csv.
 if {[catch {
   set platform [file join $::env(FLOW_HOME) platforms asap7]
   read_lef [file join $platform lef asap7_tech_1x_201209.lef]
   foreach lef [glob [file join $platform lef asap7sc7p5t_28_*_1x_220121a.lef]] {
     read_lef $lef
   }
-  foreach lef $::env(IR_LEFS) {
+  foreach lef $::env(IR_MACRO_LEFS) {
     read_lef $lef
   }
   read_def $::env(IR_DEF)
