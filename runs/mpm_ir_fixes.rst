@@ -112,7 +112,7 @@ estimates on the power of lane_whole14 and top_whole9:
 Spot                               Before                  After
 =================================  ======================  ======================
 Lane, ``clkbuf_0__014218_``,       3.29 mV (lane_whole14)  2.46 mV (lane_whole25)
-(111.0, 19.2), VDD                 3.37 mV (est.,          2.48 mV (est.,
+(111.0, 19.2), VDD                 3.37 mV (est.,          2.46 mV (est.,
                                    lane_full21)            lane_full37)
 Lane, ``clkbuf_0__014217_``,       2.72 / 2.96 mV          2.42 / 2.82 mV
 (105.5, 34.3), VDD / VSS           (lane_whole14)          (lane_whole25)
@@ -158,11 +158,11 @@ violation.
 
 Attempts that were not kept:
 
-- lane_full35, padding alone. The root buffer read 2.48 mV, but the legaliser
+- lane_full35, padding alone. The root buffer read 2.46 mV, but the legaliser
   moved ``clkbuf_0__014217_`` 0.8 um off the M5 pair that it had straddled,
-  and it became the lane's worst, 3.39 mV on VSS (est.).
+  and it became the lane's worst, 3.35 mV on VSS (est.).
 - lane_full36, buffers centred but not held. The legaliser put that buffer
-  back, 3.65 mV (est.). A first try of the held version looked up each row by
+  back, 3.55 mV (est.). A first try of the held version looked up each row by
   its height alone, found the segment beyond the carry SRAM and centred 55
   buffers. It was stopped during routing and is not a layout.
 - top_full50, padding and centring at the top. The spine's tree moved enough

@@ -56,9 +56,9 @@ top_full29,mpm,final,0.0047,0,0.0060,,0,,"as top_full28, with the design repaire
 top_full30,mpm,final,0.0043,0,0.0100,,0,,"as top_full28, with the design repaired once more with scan_en free after the timing repair; sign-off timing run: setup +8.8 ps, hold +8.9 ps; electrical failed as in top_full28 (the tree's slew read within the margin at placement); flat timing -0.8 ps at SS, one scan output"
 lane_full21,mpm_lane,final,0.0099,0,0.0096,,0,,"release 1.0, clean checkout of commit 0370acf, byte for byte lane_full20; sign-off run lane_whole14 (SIGNOFF PASS)"
 top_full31,mpm,final,0.0092,0,0.0065,,0,,"release 1.0, clean checkout of commit 0370acf, the partition scan output buffers of top_full27; sign-off run top_whole9 (SIGNOFF PASS, setup +20.8 ps, hold +6.1 ps); flat timing -0.6 ps at SS on scan_out[64]"
-lane_full35,mpm_lane,final,0.0075,0,0.0050,,0,,"clock buffers padded (BUFx24 15, BUFx12f 21, BUFx8 8 sites a side); filter root buffer 2.48 mV (est.), clkbuf_0__014217_ moved off its M5 pair: 3.39 mV on VSS (est.)"
-lane_full36,mpm_lane,final,0.0063,0,0.0060,,0,,"as lane_full35, BUFx24 and BUFx12f centred on their M5 pair but not held; clkbuf_0__014217_ 3.65 mV on VSS (est.)"
-lane_full37,mpm_lane,final,0.0081,0,0.0099,,0,,"as lane_full36, the centred buffers held while the rest is legalised (433 of 511); filter root buffer 3.37 to 2.48 mV, worst 3.00 / 3.03 mV at the carry SRAMs (est.); sign-off run lane_whole25 (ir only): 3.00 / 3.03 mV, the root buffer 2.46 mV"
+lane_full35,mpm_lane,final,0.0075,0,0.0050,,0,,"clock buffers padded (BUFx24 15, BUFx12f 21, BUFx8 8 sites a side); filter root buffer 2.46 mV (est.), clkbuf_0__014217_ moved off its M5 pair: 3.35 mV on VSS (est.)"
+lane_full36,mpm_lane,final,0.0063,0,0.0060,,0,,"as lane_full35, BUFx24 and BUFx12f centred on their M5 pair but not held; clkbuf_0__014217_ 3.55 mV on VSS (est.)"
+lane_full37,mpm_lane,final,0.0081,0,0.0099,,0,,"as lane_full36, the centred buffers held while the rest is legalised (433 of 511); filter root buffer 3.37 to 2.46 mV, worst 3.00 / 3.03 mV at the carry SRAMs (est.); sign-off run lane_whole25 (ir only): 3.00 / 3.03 mV, the root buffer 2.46 mV"
 top_full50,mpm,final,-0.0021,-0.0075,0.0036,,0,,"on the views of lane_full37; M5 pairs at the rule SRAMs' row ends, clock buffers padded and centred; match_ready into u_out_buffer -2.1 ps"
 top_full51,mpm,final,0.0132,0,0.0040,,0,,"as top_full50 without centring; spot (240.3, 96.7) 5.77 / 5.02 to 1.99 / 1.66 mV, worst 3.34 / 5.18 mV (est.), the VSS worst at scan port buffers in the top row"
 top_full52,mpm,final,0.0132,0,0.0040,,0,,"as top_full51, the spine's M5 straps extended to the die's edges; top row still unfed, 6.84 mV on VSS (est.); not kept"
