@@ -105,8 +105,12 @@ The fixes, in flow/common/clock_tree_built.tcl and flow/mpm/pdn.tcl:
   centred (top_full50 below). top_full54 is top_full51 built again after the
   trials below, the same DEF.
 
-Drop, from lane_whole25 (sign-off's ir check alone, on lane_full37) and
-estimates on the power of lane_whole14 and top_whole9:
+Drop, from lane_whole25 (sign-off's ir check alone, on lane_full37) and from
+estimates. The lane's estimates take the power of lane_whole14. The top's
+after figures take the spine's power from top_whole20, sign-off's ir check
+alone on top_full54, and each lane's 120.9 mW from lane_whole14. top_whole20
+itself found no whole lane run beside it and counted the partitions at 0 W, so
+its own drop (2.86 / 3.48 mV) leaves out their current and is not compared.
 
 =================================  ======================  ======================
 Spot                               Before                  After
@@ -120,20 +124,23 @@ Lane, worst VDD / VSS              3.29 / 3.03 mV,         3.00 / 3.03 mV,
                                    0.47% / 0.43%           0.43% / 0.43%
                                    (lane_whole14)          (lane_whole25), the
                                                            carry SRAMs
-Top, (240.3, 96.7), VDD / VSS      5.77 / 5.03 mV          1.99 / 1.66 mV (est.,
+Top, (240.3, 96.7), VDD / VSS      5.77 / 5.03 mV          1.93 / 1.62 mV (est.,
                                    (top_whole9)            top_full54)
-Top, (239.8, 230.6), VDD / VSS     4.31 / 4.59 mV (est.,   1.35 / 2.23 mV (est.,
+Top, (239.8, 230.6), VDD / VSS     4.31 / 4.59 mV (est.,   1.43 / 2.21 mV (est.,
                                    top_full31)             top_full54)
-Top, worst VDD / VSS               5.77 / 5.03 mV,         3.34 / 5.18 mV,
-                                   0.82% / 0.72%           0.48% / 0.74% (est.,
+Top, worst VDD / VSS               5.77 / 5.03 mV,         3.41 / 4.17 mV,
+                                   0.82% / 0.72%           0.49% / 0.60% (est.,
                                    (top_whole9)            top_full54)
 =================================  ======================  ======================
 
 lane_whole25 read 3.00 mV (0.429%) on VDD at ``u_carry.u_carry_low`` and
 3.03 mV (0.432%) on VSS at ``u_carry.u_carry_high``, with 91.0 mW in the
 cells and SRAMs before the SRAMs' added power (90.9 mW in lane_whole14). With
-the top's estimate the two levels add up to 0.91% on VDD and 1.17% on VSS,
-against 2.4%.
+the top's estimate the two levels add up to 0.92% on VDD and 1.03% on VSS,
+against 2.4%. The top's worst pins are now other clock buffers,
+``clkbuf_13_4_0_clk`` at (409.1, 175.8) in the channel between the east
+partitions on VDD, and ``clkbuf_6_1_0_clk`` at (247.3, 124.2), at the east
+end of the spine's rows, on VSS.
 
 Slack near the spots, flow's extraction, before (layouts lane_full21 and
 top_full31, the release) and after (lane_full37 and top_full54):
@@ -169,15 +176,17 @@ Attempts that were not kept:
   that match_ready missed setup into ``u_out_buffer`` by 2.1 ps.
 - top_full52, the spine's M5 straps extended to the die's edges (below). They
   still stopped short of the top row's rail, and the scan port buffers there
-  read 6.84 mV (est.), against 5.18 mV in top_full51.
+  read 6.84 mV (est., top_whole9's power), against 5.18 mV in top_full51.
 - top_full53, the spine's top row removed (below). match_ready missed setup by
   19.4 ps.
 
-The top's new worst VSS pin is a scan port buffer in the spine's top row,
-``port_buffer_65`` at (243.2, 351.5), 5.18 mV (est.). That row lies on the
-die's north edge, where the M5 scan pins keep the straps off the row's outer
-rail, which is fed only at x = 205.5 and 216.3 um. The release placed no cell
-with power there. It stays within the top's share, and is left as it is.
+With top_whole9's power taken by name, the scan port buffers that
+top_full51 placed in the spine's top row read 5.18 mV on VSS (est.), and with
+their own power from top_whole20 0.55 mV. That row lies on the die's north
+edge, where the M5 scan pins keep the straps off the row's outer rail, which
+is fed only at x = 205.5 and 216.3 um. A cell of any power there would drop
+far more than elsewhere; the release placed none, and the row is left as it
+is.
 
 Pads and meshes apart
 ---------------------
@@ -227,12 +236,12 @@ Not run
 
 - The opposite split to top_full55, the old pads under the new meshes, was
   not run. It needs a lane with its M6 straps as supply pins.
-- No whole sign-off run has been made on lane_full37 and top_full54, and
-  lane_whole25 ran the ir check alone. The top's estimate for top_full54 is
-  the weaker one: its tree differs from the
-  release's, so most clock buffers draw their master's mean power of
-  top_whole9, and ``make ir-pads`` there, which matches power by name, is not
-  comparable at the spine's pins (its pads read 9.89 / 8.95 mV, as before).
+- No whole sign-off run has been made on lane_full37 and top_full54.
+  lane_whole25 and top_whole20 ran the ir check alone, and top_whole20 counted
+  the partitions at 0 W. The top's after figures are therefore estimates.
+  ``make ir-pads`` on top_full54 read its pads at 9.89 / 8.95 mV, as before; it
+  takes top_whole9's power by name, and is not comparable at the spine's pins,
+  whose tree changed.
 - The pads' estimate takes each cell's power at its nearest pad; the partition's
   own grid spreads it over a few pads, so the estimate's hot spots are
   pessimistic and its averages are not.

@@ -60,8 +60,8 @@ lane_full35,mpm_lane,final,0.0075,0,0.0050,,0,,"clock buffers padded (BUFx24 15,
 lane_full36,mpm_lane,final,0.0063,0,0.0060,,0,,"as lane_full35, BUFx24 and BUFx12f centred on their M5 pair but not held; clkbuf_0__014217_ 3.55 mV on VSS (est.)"
 lane_full37,mpm_lane,final,0.0081,0,0.0099,,0,,"as lane_full36, the centred buffers held while the rest is legalised (433 of 511); filter root buffer 3.37 to 2.46 mV, worst 3.00 / 3.03 mV at the carry SRAMs (est.); sign-off run lane_whole25 (ir only): 3.00 / 3.03 mV, the root buffer 2.46 mV"
 top_full50,mpm,final,-0.0021,-0.0075,0.0036,,0,,"on the views of lane_full37; M5 pairs at the rule SRAMs' row ends, clock buffers padded and centred; match_ready into u_out_buffer -2.1 ps"
-top_full51,mpm,final,0.0132,0,0.0040,,0,,"as top_full50 without centring; spot (240.3, 96.7) 5.77 / 5.02 to 1.99 / 1.66 mV, worst 3.34 / 5.18 mV (est.), the VSS worst at scan port buffers in the top row"
+top_full51,mpm,final,0.0132,0,0.0040,,0,,"as top_full50 without centring; spot (240.3, 96.7) 5.77 / 5.02 to 1.99 / 1.66 mV, worst 3.34 / 5.18 mV (est., top_whole9's power by name), the VSS worst at scan port buffers in the top row"
 top_full52,mpm,final,0.0132,0,0.0040,,0,,"as top_full51, the spine's M5 straps extended to the die's edges; top row still unfed, 6.84 mV on VSS (est.); not kept"
 top_full53,mpm,final,-0.0194,-0.340,0.0031,,0,,"as top_full51, the spine's top row removed; match_ready -19.4 ps; not kept"
-top_full54,mpm,final,0.0132,0,0.0040,,0,,"top_full51 built again, the same DEF; the layout of the record's after figures"
+top_full54,mpm,final,0.0132,0,0.0040,,0,,"top_full51 built again, the same DEF; spot (240.3, 96.7) 1.93 / 1.62 mV, worst 3.41 / 4.17 mV (est., the spine's power of top_whole20); sign-off run top_whole20 (ir only, the partitions counted at 0 W)"
 top_full55,mpm,pdn,,,,,,,"grid only: the release's floorplan step with the old M8 and M9 meshes, in place of the grid of top_full31's routed DEF; 6.66 / 7.09 mV, with the pads' own current 18.00 / 19.68 mV (est.)"
