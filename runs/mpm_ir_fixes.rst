@@ -188,6 +188,16 @@ is fed only at x = 205.5 and 216.3 um. A cell of any power there would drop
 far more than elsewhere; the release placed none, and the row is left as it
 is.
 
+Put together with the chain ends beside the scan ports (runs/mpm_flat_timing.rst),
+the lane's full padding and centring missed setup by 12.3 ps in the flow at
+SS, in the rank stage, through clock branches that the moved buffers had
+lengthened (layout ``lane_full24``). The lane therefore pads and centres only
+its BUFx24, the gated branches' roots that made the filter's spot; 107 of its
+129 found a place on a pair (``lane_full25``: flow +8.2 ps setup and +4.0 ps
+hold, sign-off timing run +13.5 ps and +3.5 ps). The top keeps the padding
+of all three masters (``top_full35``). No drop was measured on these two
+layouts: neither a sign-off ir run nor the estimate was made on them.
+
 Pads and meshes apart
 ---------------------
 

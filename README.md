@@ -20,11 +20,40 @@ show the routed DEFs of both levels.*
 **Release 1.0 is commit `0370acf`.** One `make signoff` from a clean checkout
 of it (`runs/make_signoff.rst`) gave **SIGNOFF PASS at both levels**
 (`lane_whole14`, `top_whole9`), and every one of the project's own checks
-passed but one: flat timing across both levels misses setup by 0.6 ps at SS
-in the functional mode, on one lane scan output into an idle scan port
-(`runs/mpm_flat_timing.rst`, `signoff/pending`). **The block is therefore
-not signed off.** The figures below come from that run; later commits change
-records, documents and comments only.
+passed but one: flat timing across both levels missed setup by 0.6 ps at SS
+in the functional mode, on one lane scan output into an idle scan port.
+The table below gives that run's figures.
+
+**After release 1.0 the design changed, and the current layouts
+(`lane_full25`, `top_full35`) have had no whole sign-off run. The block is
+therefore not signed off, and release 1.1 has not been made.** The changes:
+
+- Every scan chain starts and ends at an ungated flop beside its own ports
+  (`runs/mpm_flat_timing.rst`). The lane's worst delay from a chain's last
+  flop to its `scan_out` pin at SS fell from 293.9 to 137.9 ps
+  (`make scan-port-delays`), and the lane's scan budgets are now 290 ps in and
+  320 ps out (the plan, Timing budgets).
+- The top's flow repairs the `scan_en` and `test_mode` trees after routing,
+  timed in the shift mode on the extracted wires (`runs/mpm_scan_enable.rst`).
+- Clock buffers are spread at the IR hot spots, with M5 pairs at the rule
+  SRAMs' row ends (`runs/mpm_ir_fixes.rst`).
+
+What was run on the current layouts:
+
+| Check | Result | Run |
+|---|---|---|
+| Sign-off timing, lane (`--only parasitics,slack,electrical`) | pass, setup +13.5 ps at SS, hold +3.5 ps | on `lane_full25` |
+| Sign-off timing, top (same checks) | pass, setup +18.9 ps at SS, hold +5.4 ps | on `top_full35` |
+| Flat timing, both levels, six sessions | pass; setup +11.0 ps at SS, hold +3.5 ps at FF, scan ports +53.9 ps at SS | `make check-flat-timing` on the two timing runs |
+| Flow's final slack and router violations | lane +8.2 / +4.0 ps, top +11.6 / +7.2 ps, no violation | `lane_full25`, `top_full35` |
+
+On the layouts just before the clock buffer change (`lane_full23`,
+`top_full34`) the scan shift passed through every chain. Not run on the
+current layouts: the scan shift, the whole sign-off of either level (IR drop,
+DRC, LVS, equivalence, bench and the rest), the IR sum, the merged GDS
+check, `make signoff` from a clean checkout and `signoff run --release`.
+`runs/signoff.csv` still holds the figures of `lane_whole12` and
+`top_whole7`.
 
 Targets and results
 -------------------
@@ -61,7 +90,7 @@ What is closed and what is open
 
 Closed: the RTL of both levels at full size, frozen; the bench runs with
 coverage and mutants; both levels routed to GDS with designed floorplans,
-grids and clock trees; the whole sign-off of both levels from a clean
+grids and clock trees; the whole sign-off of both levels of release 1.0 from a clean
 checkout (SIGNOFF PASS each); the top's static drop, which fell from 2.81% /
 3.30% to 0.82% / 0.72% with the partitions' supply pads and the denser M8
 and M9 meshes (`runs/mpm_ir_fixes.rst`); the IR sum; the hand-off views of
@@ -70,20 +99,20 @@ four-state reset, equivalence, floorplan, SLVT and merged GDS checks.
 
 Open:
 
-- Flat timing: -0.6 ps at SS on `scan_out[64]` in the functional mode, with
-  its cause and four attempts in `runs/mpm_flat_timing.rst`. The flat check
-  counts an output budget from its reference register's early arrival and
-  sign-off's timer from the late one, which also explains why the flow's
-  final report on the top reads more pessimistic than sign-off.
-- The top's flow cannot see the scan enable tree's slew, because it holds
-  `scan_en` constant, so a layout change can break sign-off's slew check
-  there (layouts `top_full28` and `top_full30`). A repair after routing is
-  not written yet.
-- Release 1.0's views carry the functional constraints only; `make views`
-  after it also writes the shift mode's (`doc/integration.rst`).
-- The lane's drop hot spot at a clock buffer of the filter's gated branches
-  was not spread, as it stays within the lane's share.
-- `signoff run --release` was not run, because flat timing misses.
+- The whole sign-off of the current layouts, `make signoff` from a clean
+  checkout (with `SIGNOFF_ARGS=--record`, so that `runs/signoff.csv` holds its
+  figures), then `signoff run --release` at both levels, which make release
+  1.1. The drop at the spread clock buffers is measured only as estimates, on
+  earlier layouts of the same fix.
+- The lane's hold at FF fell to +3.5 ps in sign-off, at the filter's count
+  registers beside the moved root buffers; flat hold inside a block can read
+  a few ps worse than the block alone.
+- The shift mode's clock insertion is measured only on `top_full26`; the
+  integration notes still give release 1.0's figures.
+- The top's pads estimate (`make ir-pads`) on release 1.0 reads 1.41% /
+  1.28%, so the sum of both levels on that model is 1.88% / 1.71% (est.),
+  against 1.30% / 1.15% on sign-off's one-node model (`lane_whole14`,
+  `top_whole9`); it was not made on the current layouts.
 
 Using it
 --------
