@@ -111,50 +111,57 @@ Clock insertion
 ---------------
 
 Figures are for the rising edge, from an ideal edge at the pin, on the
-release's layouts ``top_full31`` and ``lane_full21``. The block's views state
-the earliest sink (an SRAM clock pin) as ``min_clock_tree_path`` and the mean
-arrival at the spine's registers as ``max_clock_tree_path``, which is what the
-chip's tree balances against. We measured the arrival at every flop and SRAM
-clock pin with both levels flat, midway between early and late as the port
-budgets take it, with sta on the routed netlists and extraction of the same
-layouts (``make clock-insertion``). The view step takes each register's late
-arrival, which reads up to 10 ps above the midway figure at SS. The port
-budgets count from the spine's registers, which the tree balances to the
-partitions' mean at SS (the Llanberis-MPM plan, Clock trees).
+layouts of release 1.1, ``top_full35`` and ``lane_full25``. The block's views
+state the earliest sink (an SRAM clock pin) as ``min_clock_tree_path`` and the
+mean arrival at the spine's registers as ``max_clock_tree_path``, which is
+what the chip's tree balances against. We measured the arrival at every flop
+and SRAM clock pin with both levels flat, midway between early and late as
+the port budgets take it, with sta on the routed netlists and extraction of
+the same layouts (``make clock-insertion``, both modes at three corners). The
+view step takes each register's late arrival, which reads up to 10 ps above
+the midway figure at SS. The port budgets count from the spine's registers,
+which the tree balances to the partitions' mean at SS (the Llanberis-MPM plan,
+Clock trees).
 
 ============  ======  =============  ===========  ===============  ==========  ==========
 Clock         Corner  View earliest  View mean    Flops            Flops mean  Spine mean
 ============  ======  =============  ===========  ===============  ==========  ==========
-``clk``       SS      384.2 (est.)   477.5        452.5 to 500.2   468.4       467.0
-``clk``       TT      293.5 (est.)   354.1        338.8 to 376.7   352.3       347.0
-``clk``       FF      241.9 (est.)   283.7        270.7 to 309.2   286.5       278.5
-``ring_clk``  SS      309.0          327.3        316.7 to 325.2   320.3       320.3
-``ring_clk``  TT      231.6          246.0        236.6 to 246.8   241.2       241.2
-``ring_clk``  FF      187.8          199.8        191.5 to 202.7   196.2       196.2
+``clk``       SS      418.9 (est.)   510.5        470.3 to 529.9   495.9       500.3
+``clk``       TT      320.3 (est.)   376.1        352.6 to 404.4   372.6       369.2
+``clk``       FF      264.5 (est.)   299.3        286.2 to 332.5   302.6       294.4
+``ring_clk``  SS      250.2          267.6        257.7 to 269.0   261.9       261.9
+``ring_clk``  TT      188.7          201.7        193.3 to 202.2   197.7       197.7
+``ring_clk``  FF      152.9          164.2        156.3 to 165.7   161.2       161.2
 ============  ======  =============  ===========  ===============  ==========  ==========
 
 All figures are in ps.
 
-- Each figure is the same in both modes. The clock path has no multiplexer,
-  ``test_mode`` only selects the reset synchronizers' bypass, and ``scan_en``
-  opens each clock gate through its test enable without changing the cells on
-  the path. On ``top_full26`` the shift sessions gave the functional figures
-  at every corner; on the release's layouts only the functional mode was
-  measured. The timer passes no clock through a gate whose test enable is
-  held at 1, so the sessions leave ``scan_en`` free, as the flat timing check
-  does. The views are written in the functional mode only.
+- Each figure is the same in both modes: the shift sessions on the release's
+  layouts gave the functional figures to the tenth of a ps at every corner.
+  The clock path has no multiplexer, ``test_mode`` only selects the reset
+  synchronizers' bypass, and ``scan_en`` opens each clock gate through its
+  test enable without changing the cells on the path. The timer passes no
+  clock through a gate whose test enable is held at 1, so the sessions leave
+  ``scan_en`` free, as the flat timing check does. The Liberty views are
+  written in the functional mode and serve the shift mode too, whose
+  constraints the views hold beside them (see Hand-off views).
 - The view's earliest ``clk`` sink is a partition's literal SRAM, through the
   partition view's ``min_clock_tree_path``, and rests on the SRAMs'
-  typical-only view (est.). The 26 SRAM clock pins span 392.7 to 552.6 ps at
-  SS, 299.4 to 417.4 ps at TT and 246.2 to 341.3 ps at FF.
+  typical-only view (est.). The 26 SRAM clock pins span 425.5 to 555.2 ps at
+  SS, 325.3 to 419.4 ps at TT and 268.3 to 342.8 ps at FF.
 - The chip's registers that face these ports belong at the view's mean. The
-  tree balances the spine to the partitions at SS, and at TT and FF the
-  spine's mean runs 5 and 8 ps ahead of the mean over all flops.
+  tree balances the spine to the partitions at SS, where the spine's mean runs
+  4 ps behind the mean over all flops; at TT and FF it runs 3 and 8 ps ahead.
 - A slower edge at the pin adds about 11 ps (SS), 9 ps (TT) and 7 ps (FF) at
   40 ps of transition. The views hold the full tables and the falling edge.
-- The partition's own views give 217.9 ps (est.) and 306.6 ps at SS,
-  165.1 ps (est.) and 227.8 ps at TT, 135.5 ps (est.) and 183.8 ps at FF, as
+- The partition's own views give 230.7 ps (est.) and 310.0 ps at SS,
+  177.2 ps (est.) and 232.4 ps at TT, 147.5 ps (est.) and 189.0 ps at FF, as
   earliest sink and flops' mean.
+- Against release 1.0 (``top_full31``), ``clk`` arrives 27 ps later at SS over
+  all flops and ``ring_clk`` 58 ps earlier. Both trees were built anew on the
+  padded clock buffers and the restitched chains; the cause of each shift
+  was not traced. The port budgets count from the registers' mean wherever
+  it lands, and the chip reads it from the views.
 
 Resets
 ------
@@ -202,20 +209,20 @@ high every flop takes its scan input and every clock gate is open.
 
 Every flop but the eight clearing flops of the reset synchronizers is on a
 chain, 62,994 in 224 chains. Lane ``i`` has ``scan_in`` and ``scan_out`` bits
-48i to 48i+47. We traced the lengths on the netlists of ``top_full26`` and
-``lane_full20`` with scripts/scan_chains.tcl, as the scan shift check does,
-and the lane's count is recorded in runs/cells.rst.
+48i to 48i+47. We traced the lengths on the netlists of release 1.1
+(``top_full35`` and ``lane_full25``) with scripts/scan_chains.tcl, as the scan
+shift check does, and the lane's count is recorded in runs/cells.rst.
 
 =========================  ===================  ============  ====================
 Chains                     Bits                 Clock         Flops a chain
 =========================  ===================  ============  ====================
 lanes 0 to 3               0 to 191             ``clk``       280
-top                        192 to 221           ``clk``       266 (192), 293
-top                        222, 223             ``ring_clk``  236, 235
+top                        192 to 221           ``clk``       266 (220), 293
+top                        222, 223             ``ring_clk``  235, 236
 =========================  ===================  ============  ====================
 
 A load of the longest chain takes 293 shift cycles, 2.93 us. Thirty of the
-top's chains (193 to 221 and 223) give their input back inverted.
+top's chains (192 to 219, 221 and 222) give their input back inverted.
 
 Memory BIST runs at speed in the functional mode and is started and read over
 the ring. A write of 1 to control register 1 (table 3, index 1) starts it, by
