@@ -8,12 +8,14 @@ ring. Ports, tables and ring words are specified in the Llanberis-MPM
 interface, and the structure, floorplan, clocks and power grid in the
 Llanberis-MPM plan.
 
-The views and every figure read from them come from release 1.0, a build of
-a clean checkout of commit ``0370acf`` recorded as layouts ``lane_full21``
-(the partition) and ``top_full31`` (the block), whose whole sign-off runs
-``lane_whole14`` and ``top_whole9`` both read SIGNOFF PASS. Figures marked
-(est.) rest on the
-kit's typical-only SRAM models or on the specification's estimated SRAM loads.
+The views and every figure read from them come from release 1.1, commit
+``9b81051``: a build of a clean checkout of commit ``219e252``, whose design
+files the release keeps unchanged, recorded as layouts ``lane_full25`` (the
+partition) and ``top_full35`` (the block). Its whole sign-off runs
+``lane_whole26`` and ``top_whole21`` and the release runs ``lane_whole27``
+and ``top_whole22`` all read SIGNOFF PASS (runs/make_signoff.rst). Figures
+marked (est.) rest on the kit's typical-only SRAM models or on the
+specification's estimated SRAM loads.
 
 Outline and layers
 ------------------
@@ -47,7 +49,7 @@ Pins
 ----
 
 The west edge faces the reassembly buffers and the east edge, at mid-height,
-the verify engines. Positions are from the abstract of ``top_full31``, and
+the verify engines. Positions are from the abstract of ``top_full35``, and
 every pin is 0.256 um long, at the outline.
 
 =================================================  =====  =====  ==================================
@@ -263,14 +265,14 @@ therefore one figure. Sign-off measures it at the typical corner, 0.70 V and
 ====================  ============  =================  ===========
 Figure                Lane          Block              Two copies
 ====================  ============  =================  ===========
-Virus power           120.9 mW      520.8 mW           1,042 mW
-1.25 times virus      151.1 mW      651.0 mW           1,302 mW
-Current a rail        172.7 mA      744 mA             1,488 mA
-At 1.25 times         215.8 mA      930 mA             1,861 mA
+Virus power           121.5 mW      523.7 mW           1,047 mW
+1.25 times virus      151.9 mW      654.6 mW           1,309 mW
+Current a rail        173.5 mA      748 mA             1,496 mA
+At 1.25 times         216.9 mA      935 mA             1,870 mA
 ====================  ============  =================  ===========
 
-The lane's figure is from ``lane_whole14``, and the block's from
-``top_whole9``, which counts each partition at that figure. All rest on the
+The lane's figure is from ``lane_whole26``, and the block's from
+``top_whole21``, which counts each partition at that figure (release 1.1). All rest on the
 estimated SRAM loads (est.).
 
 The block takes its supply from bumps at 50 um pitch, 8 columns by 7 rows,
@@ -300,11 +302,13 @@ The drop figures rest on these assumptions:
 ==========================================  ======  ===============  ===============  ===================
 Level                                       Limit   VDD              VSS              Run
 ==========================================  ======  ===============  ===============  ===================
-Partition                                   0.8%    0.47%, 3.30 mV   0.43%, 3.0 mV    ``lane_whole14``
-Top                                         1.6%    0.82%, 5.77 mV   0.72%, 5.0 mV    ``top_whole9``
-Sum at virus power                          2.4%    1.30%            1.15%            both
-Sum at 1.25 times virus power               3%      1.62%            1.44%            both
-Top, each partition's current at its pads   1.6%    1.41%            1.28%            ``top_full25``
+Partition                                   0.8%    0.44%, 3.08 mV   0.49%, 3.41 mV   ``lane_whole26``
+Top                                         1.6%    0.49%, 3.43 mV   0.46%, 3.21 mV   ``top_whole21``
+Sum at virus power                          2.4%    0.93%            0.94%            both
+Sum at 1.25 times virus power               3%      1.16%            1.18%            both
+Top, each partition's current at its pads   1.6%    1.41%            1.28%            ``top_full35``
+Sum, the top at its pads (est.)             2.4%    1.85%            1.77%            ``lane_whole26``
+                                                                                      and pads
 ==========================================  ======  ===============  ===============  ===================
 
 Every drop figure rests on the estimated SRAM loads (est.), and the pads'
@@ -321,20 +325,19 @@ constraints without drivers and derates, which the chip applies itself, and
 every corner's session reads the SRAMs' typical-only view, so they are marked
 (est.). The shift mode's constraints are written from the same routed
 database with the tree built, so that each budget names its reference
-register. Release 1.0's views predate that step and hold the functional mode
-only; its shift constraints are ``constraints/mpm_shift.sdc`` and
-``constraints/mpm_lane_shift.sdc`` in source form. The SRAMs' own LEF and Liberty are the kit's
-(``fakeram7_2048x39``, ``fakeram_256x128``, ``fakeregfile_128x64``) and are
-not copied.
+register; the views thus hold both modes, and the Liberty views serve both,
+since the clock arrivals are the same in each (see Clock insertion). The
+SRAMs' own LEF and Liberty are the kit's (``fakeram7_2048x39``,
+``fakeram_256x128``, ``fakeregfile_128x64``) and are not copied.
 
-``build/mpm/views/``, the block, from ``top_full31`` on the views of
-``lane_full21``:
+``build/mpm/views/``, the block, from ``top_full35`` on the views of
+``lane_full25``:
 
 ==================================  ============================================  ===================
 File                                Use                                           Corner
 ==================================  ============================================  ===================
 ``mpm.gds``                         layout for the chip's GDS, with the layout    none
-                                    of ``lane_full21`` merged in at the four
+                                    of ``lane_full25`` merged in at the four
                                     partitions
 ``mpm.lef``                         abstract for floorplan and routing, with the  none
                                     supply pins (the chip connects on M9) and
@@ -357,7 +360,7 @@ File                                Use                                         
 ``fast.log``, ``shift_sdc.log``     and the shift constraints
 ==================================  ============================================  ===================
 
-``build/mpm_lane/views/``, the partition, from ``lane_full21``:
+``build/mpm_lane/views/``, the partition, from ``lane_full25``:
 
 =================================  ============================================  ===================
 File                               Use                                           Corner
@@ -442,6 +445,6 @@ Known limits
   it.
 - SRAM timing and power rest on the kit's typical-only models with a 10%
   derate and are estimates.
-- Both levels read SIGNOFF PASS at release 1.0, but flat timing across both
-  levels misses by 0.6 ps at SS on one functional-mode scan output
-  (``signoff/pending``), so the block is not signed off.
+- Hold at FF has the least margin: +3.5 ps, inside each partition at the
+  filter's count registers, both in the partition's own sign-off run and in
+  flat timing of both levels (``lane_whole26``, ``top_whole21``).

@@ -6,6 +6,88 @@ empty ``build/``: both levels synthesized and laid out to GDS, the views, a
 whole sign-off run of the lane and then of the top, and the project's own
 checks across both levels. The target fails if any step fails.
 
+Release 1.1, commit 219e252 and release runs on 9b81051
+--------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of ``219e252``.
+Started 2026-12-24 15:03:04 UTC, ended 16:22:12 UTC (1 h 19 min, peak
+resident memory 13.4 GB), exit status 0. The routed DEFs of both levels were
+byte for byte those of ``lane_full25`` and ``top_full35``, built earlier from
+the same files in another folder, so the layouts keep those names. The whole
+sign-off runs are ``lane_whole26`` and ``top_whole21``; with ``--record`` each
+wrote its 17 figures to ``runs/signoff.csv``, which commit ``9b81051`` holds.
+In the clone's folder sign-off compared no locked limits (its ``lock`` check
+reads not applicable there); the release runs below compared them.
+
+=========================  ===============================================
+Step                       Result
+=========================  ===============================================
+``lane_whole26``           SIGNOFF PASS, 27 passed
+``top_whole21``            SIGNOFF PASS, 28 passed
+SLVT share                 pass, lane 12.4%, top 10.3%
+IR sum                     pass, 0.931% (VDD), 0.944% (VSS) against 2.4%
+Flat timing                pass in all six sessions; ``func`` setup
+                           +11.0 / +83.5 / +119.3 ps and hold +6.4 / +4.7 /
+                           +3.5 ps at SS / TT / FF, scan ports +53.9 ps at
+                           SS; ``shift`` setup +301.2 ps or more, hold as
+                           ``func``
+Floorplan                  pass at both levels, lane 59.2% placed
+Route and final slack      pass, lane +8.2 / +4.0 ps, top +11.6 / +7.2 ps
+Merged GDS                 pass, the lane's 174,427 cells and 6 SRAMs by
+                           master, four placements, 568 straps on M7 to M9
+Scan shift                 pass, lane 48 chains of 280, block 224 chains
+                           of 235 to 293
+Four-state reset           pass on the RTL, the lane and the top
+Equivalence                pass, both final netlists equal to the RTL
+=========================  ===============================================
+
+From the log::
+
+    SIGNOFF PASS mpm_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mpm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    mpm_lane: 10743 of 86857 standard cells are SLVT, 12.4% (limit 32%)
+    mpm: 2956 of 28604 standard cells are SLVT, 10.3% (limit 32%)
+    VDD       0.441    0.491    0.931
+    VSS       0.486    0.458    0.944
+    IR SUM CHECK PASSED
+    Flat timing of mpm, func mode, slow corner (SS)
+    setup: WNS 11.0 ps, TNS 0.0 ps, 0 failing endpoints
+    hold: WNS 6.4 ps, TNS 0.0 ps, 0 failing endpoints
+    scan ports: setup WNS 53.9 ps over 448 paths, u_lane0/u_input.port_data[108]$_DFF_P_/QN to scan_out[6]
+    clock clk: 62527 registers, arrival 502.7 to 562.6 ps, skew 59.8 ps (limit 120 across the hierarchy)
+    FLAT TIMING CHECK PASSED
+    check_gds: pass
+    SCAN PASS
+    RESET X PASS
+
+The former miss, ``scan_out[64]`` from a lane chain end, is gone: every
+chain now ends beside its ports (runs/mpm_flat_timing.rst), and the worst
+scan port is ``scan_out[6]`` at +53.9 ps. The lane's hold at FF is +3.5 ps,
+the filter's count registers beside the moved root buffers
+(``u_filter.count_candidates[416]`` into ``[436]``), and flat timing reads the
+same +3.5 ps there.
+
+The record went into commit ``9b81051`` with the integration notes, and the
+same build then took ``signoff run signoff/mpm_lane.toml --release`` and
+``signoff run signoff/mpm.toml --release`` in a checkout of ``9b81051``, one
+after the other, from 16:23:08 to 17:24:16 UTC. These are the release runs
+``lane_whole27`` and ``top_whole22``: both read SIGNOFF PASS with the locked
+limits compared (``lock`` pass), every figure within the record's tolerance
+(``record`` pass) and ``signoff/pending`` empty. Every figure in their
+reports equals ``lane_whole26`` and ``top_whole21`` but the bench's wall
+time (16.1 and 15.2 s against 16.6 and 14.6 s).
+
+From the logs::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mpm_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.1 is commit ``9b81051``.
+
 Release 1.0, commit 0370acf
 ---------------------------
 

@@ -153,3 +153,50 @@ The worst scan port path at SS is ``u_lane2/u_input.port_data[51]`` into
 overall is a lane input port into its spine register (``lane_valid[0]``),
 with the 25 ps that the top's flow keeps in hand less the difference between
 the two timers' readings.
+
+Release 1.1
+-----------
+
+``make signoff`` from a clean checkout of ``219e252`` ran the check on the
+extraction of its whole sign-off runs ``lane_whole26`` and ``top_whole21``
+(layouts ``lane_full25`` and ``top_full35``, with the clock buffers spread as
+runs/mpm_ir_fixes.rst records), and all six sessions pass
+(runs/make_signoff.rst).
+
+==============  ===========  ==========  ========================
+Session         Setup        Hold        Scan ports, setup
+==============  ===========  ==========  ========================
+func, SS        +11.0 ps     +6.4 ps     +53.9 ps
+func, TT        +83.5 ps     +4.7 ps     +208.5 ps
+func, FF        +119.3 ps    +3.5 ps     +274.2 ps
+shift, SS       +301.2 ps    +6.4 ps     +5513.9 ps
+shift, TT       +420.1 ps    +4.7 ps     +5668.5 ps
+shift, FF       +482.2 ps    +3.5 ps     +5734.2 ps
+==============  ===========  ==========  ========================
+
+The worst scan port path at SS is ``u_lane0/u_input.port_data[108]`` into
+``scan_out[6]``. The worst hold, at FF, is inside a lane, the filter's count
+registers ``u_filter.count_candidates[416]`` into ``[436]``, which the lane's
+own run reads at the same +3.5 ps. The registers' arrivals span 502.7 to
+562.6 ps at SS, 59.8 ps of skew against the 120 ps allowed across the
+hierarchy; inside each partition they span 54.1 ps.
+
+``make scan-port-delays`` on the release's layouts (SS, the flow's
+extraction), beside the columns above:
+
+===========================================  =======================
+Delay at SS, worst / best / mean (ps)        Release 1.1
+                                             (``lane_full25``,
+                                             ``top_full35``)
+===========================================  =======================
+Lane, last flop to ``scan_out``              146.7 / 63.4 / 101.1
+Lane, ``scan_in`` to first flop              169.2 / 146.3 / 157.1
+Top, last flop to ``scan_out``               138.0 / 77.1 / 95.2
+Top, ``scan_in`` to first flop               233.0 / 135.8 / 205.3
+Spine wire, partition pin to ``scan_out``    210.3 / 112.2 / 149.2
+Spine wire, ``scan_in`` to partition pin     164.9 / 80.0 / 115.5
+===========================================  =======================
+
+The lane's worst output end is 8.8 ps longer than on ``lane_full23``; the
+lane's run still meets its 320 ps scan output budget (``lane_whole26``), and
+flat timing leaves the scan ports 53.9 ps at SS.

@@ -259,6 +259,47 @@ Not run
 Final runs
 ----------
 
+Release 1.1, ``lane_whole26`` (SIGNOFF PASS) and ``top_whole21`` (SIGNOFF
+PASS), the whole runs of ``make signoff`` from a clean checkout of
+``219e252`` (layouts ``lane_full25`` and ``top_full35``, with the clock
+buffers spread):
+
+=============  ====================  ====================  ==============  =======
+Rail           Lane                  Top                   Sum             Limit
+=============  ====================  ====================  ==============  =======
+VDD            0.44% (3.08 mV)       0.49% (3.43 mV)       0.931%          2.4%
+VSS            0.49% (3.41 mV)       0.46% (3.21 mV)       0.944%          2.4%
+=============  ====================  ====================  ==============  =======
+
+The sum is ``make check-ir-sum`` on the two runs, which passed. The lane's
+worst pins are at the filter's second root buffer ``clkbuf_0__014217_`` at
+(108.4, 33.8) on VDD and a cell beside it at (108.3, 33.5) on VSS; the top's
+are the leaf buffers ``clkbuf_leaf_178_clk`` at (175.9, 224.4) on VDD and
+``clkbuf_leaf_114_clk`` at (247.3, 133.4) on VSS. The spine's east strip,
+0.82% / 0.72% of the top's worst in release 1.0, is no longer the worst spot.
+
+Sign-off's top run joins each partition's current to one node. On the
+estimate that gives each pad the power of the partition's cells nearest to
+it (``make ir-pads`` on ``top_full35`` with the instance power of
+``top_whole21`` and ``lane_whole26``), the top reads:
+
+==========================  ====================  ====================
+Estimate (est.)             VDD                   VSS
+==========================  ====================  ====================
+Partition pads, worst       1.41% (9.88 mV)       1.28% (8.96 mV)
+Spine's own pins, worst     0.98% (6.89 mV)       0.98% (6.88 mV)
+Sum with the lane's run     1.85%                 1.77%
+Sum on sign-off's figures   0.931%                0.944%
+==========================  ====================  ====================
+
+Both sums stay under 2.4%. The pads' figure is the same as release 1.0's
+(1.41% / 1.28%): it comes from the top's M7 to M9 grid under each partition,
+which the later fixes did not change. The maps in runs/ are drawn by
+``make ir-maps`` from ``lane_whole26`` and ``top_whole21``.
+
+Release 1.0
+~~~~~~~~~~~
+
 Release 1.0, ``lane_whole14`` (SIGNOFF PASS) and ``top_whole9`` (SIGNOFF
 PASS) on commit ``0370acf``, from a clean checkout:
 
@@ -275,8 +316,8 @@ carry SRAM ``u_carry.u_carry_high`` at (158.6, 26.1) on VSS; the top's are
 ``hop_data_reg[69]`` at (240.0, 96.9) on VDD and ``clkbuf_14_1__f_clk`` at
 (240.3, 96.7) on VSS, in the spine's east strip. The release's 192 buffers
 at the partitions' scan outputs left the top's drop where ``top_whole7``
-had it (0.824% on VDD in both). The maps in runs/ are drawn by
-``make ir-maps`` from these two runs.
+had it (0.824% on VDD in both). Release 1.0's maps were drawn from these two
+runs.
 
 Before the release, ``lane_whole12`` and ``top_whole7`` on commit ``f083f6a``
 read the same drops at both levels.

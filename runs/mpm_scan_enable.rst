@@ -143,12 +143,30 @@ check's reference register, which moved from
 ``u_lane0/u_pick.select_data[193]`` to ``u_lane2/u_lookup.filter_mask0[227]``.
 That is chance, not a fix.
 
+In release 1.1
+--------------
+
+The stage ran in ``make signoff`` from a clean checkout of ``219e252``
+(layout ``top_full35``, on the lane views of ``lane_full25``). From the
+route step's log::
+
+    Scan enable repair: 399 nets and 10319 pins behind scan_en test_mode, slew margin 30%, capacitance margin 20%
+    Scan enable repair: shift mode before the repair, 0 pins over the limit and 39 more over the limit less the margin
+    Scan enable repair: 2 cells added, 2 sized, 0 removed, 0 moved by legalization, 6 nets to route again
+    Scan enable repair: shift mode after the repair, 0 pins over the limit and 0 more over the limit less the margin
+
+The whole sign-off run of that layout, ``top_whole21``, passes the
+electrical check (13 of 13 items) and reads SIGNOFF PASS. The lane's flow
+leaves its enable free, so it has no such stage; ``lane_whole26`` passes
+the same check.
+
 Not checked
 -----------
 
-- No whole sign-off run: routing, antennas, DRC, LVS, equivalence and the
-  netlist checks were not run on these layouts. The router ended each with no
-  violation.
+- No whole sign-off run was made on ``top_full40`` to ``top_full42``:
+  routing, antennas, DRC, LVS, equivalence and the netlist checks were not
+  run on them. The router ended each with no violation. Release 1.1 (above)
+  had them all.
 - The lane was not rebuilt. Its settings name no ports, so its route repair
   is unchanged.
 - Fanout: neither Liberty nor the constraints give a limit, so the stage's

@@ -4,42 +4,51 @@ Whole sign-off runs
 Each run is ``signoff run signoff/LEVEL.toml`` whole, on a clean build of the
 commit named, with both modes (``func``, ``shift``) and the three corners
 (SS, TT, FF). A run of the top reads the lane's views and its own run's
-figures. The misses that stand are listed in ``signoff/pending``, and
-``runs/signoff.csv`` holds the figures that ``lane_whole12`` and
-``top_whole7`` recorded (``--record``); later runs were made without it.
+figures. The misses that stand are listed in ``signoff/pending``, which
+lists none since release 1.1, and ``runs/signoff.csv`` holds the figures that
+``lane_whole26`` and ``top_whole21`` recorded (``--record``).
 
 Last runs
 ---------
 
-``lane_whole14`` and ``top_whole9`` are the whole runs of release 1.0, made
-by ``make signoff`` from a clean checkout of commit ``0370acf`` (layouts
-``lane_full21`` and ``top_full31``, runs/make_signoff.rst). Both read
-**SIGNOFF PASS**.
+``lane_whole26`` and ``top_whole21`` are the whole runs of release 1.1, made
+by ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+``219e252`` (layouts ``lane_full25`` and ``top_full35``,
+runs/make_signoff.rst). Both read **SIGNOFF PASS**. ``lane_whole27`` and
+``top_whole22`` are the release runs (``--release``) on commit ``9b81051``,
+the same build with the record committed.
 
 =========================  ===============================  ===============================  ===============
-Figure                     ``lane_whole14``                 ``top_whole9``                   Limit
+Figure                     ``lane_whole26``                 ``top_whole21``                  Limit
 =========================  ===============================  ===============================  ===============
-Setup, func, SS            +13.8 ps                         +20.8 ps                         0
-Setup, func, TT / FF       +99.3 / +125.7 ps                +93.6 / +132.6 ps                0
-Hold, FF / TT / SS         +9.3 / +14.8 / +18.2 ps          +6.1 / +12.6 / +31.6 ps          0
-Clock skew / port skew     45.5 / 23.2 ps                   22.9 / 11.1 ps                   60 / 32 ps
-Clock slew (TT)            33.5 ps                          27.6 ps                          60 ps
-Static drop, VDD           0.47% (3.30 mV)                  0.82% (5.77 mV)                  0.8% / 1.6%
-Static drop, VSS           0.43% (3.0 mV)                   0.72% (5.0 mV)                   0.8% / 1.6%
-Power at the workload      120.9 mW                         520.8 mW, the lanes at their
+Setup, func, SS            +13.5 ps                         +18.9 ps                         0
+Setup, func, TT / FF       +100.9 / +124.8 ps               +90.3 / +130.2 ps                0
+Hold, FF / TT / SS         +3.5 / +4.7 / +7.0 ps            +5.4 / +9.7 / +14.6 ps           0
+Clock skew / port skew     54.1 / 18.5 ps                   22.9 / 12.0 ps                   60 / 32 ps
+Clock slew (TT)            34.4 ps                          28.2 ps                          60 ps
+Static drop, VDD           0.44% (3.08 mV)                  0.49% (3.43 mV)                  0.8% / 1.6%
+Static drop, VSS           0.49% (3.41 mV)                  0.46% (3.21 mV)                  0.8% / 1.6%
+Power at the workload      121.5 mW                         523.7 mW, the lanes at their
                                                             own run's figure
 Coverage, lines / branch   100% / 100%                      100% / 99.7%                     90%
 Mutants, all / control     100% / 90%                       100% / 95%                       bars of 26/30,
                                                                                              14/20
 Router and deck            0 violations, DRC and LVS pass   0 violations, DRC and LVS pass
-Placed cells               86,178                           28,485
+Placed cells               86,857                           28,604
 =========================  ===============================  ===============================  ===============
 
-The top's worst drop is ``hop_data_reg[69]`` at (240.0, 96.9) on VDD and
-``clkbuf_14_1__f_clk`` at (240.3, 96.7) on VSS, in the spine's east strip,
-and the lane's ``clkbuf_0__014218_`` region at (111.0, 19.2) on VDD and the
-carry SRAM ``u_carry.u_carry_high`` on VSS (``make ir-maps`` on both runs,
-``runs/*_ir_*.png``).
+The lane's worst drop is at the filter's second root buffer
+``clkbuf_0__014217_`` at (108.4, 33.8) on VDD and beside it on VSS; the top's
+at the leaf buffers ``clkbuf_leaf_178_clk`` at (175.9, 224.4) on VDD and
+``clkbuf_leaf_114_clk`` at (247.3, 133.4) on VSS (``make ir-maps`` on both
+runs, ``runs/*_ir_*.png``). The lane's worst hold, at every corner, is the
+filter's ``u_filter.count_candidates[416]`` into ``[436]``.
+
+``lane_whole14`` and ``top_whole9``, the whole runs of release 1.0 from a
+clean checkout of commit ``0370acf`` (layouts ``lane_full21`` and
+``top_full31``), read SIGNOFF PASS with setup +13.8 / +20.8 ps, hold +9.3 /
++6.1 ps at FF, skew 45.5 / 22.9 ps, drop 0.47% / 0.43% (lane) and 0.82% /
+0.72% (top), and 86,178 / 28,485 placed cells.
 
 ``lane_whole13`` and ``top_whole8``, the clean-checkout runs of commit
 ``1d956f0`` (layouts ``lane_full20`` and ``top_full26``), also read SIGNOFF
@@ -128,10 +137,10 @@ How the top's timing closed is in ``runs/mpm_top_close.rst``.
 Checks across both levels
 -------------------------
 
-``make check-ir-sum`` on the release's runs::
+``make check-ir-sum`` on release 1.1's runs::
 
-    VDD       0.471    0.824    1.295
-    VSS       0.432    0.719    1.151
+    VDD       0.441    0.491    0.931
+    VSS       0.486    0.458    0.944
     limits: lane 0.8%, top 1.6%, sum 2.4%
     IR SUM CHECK PASSED
 
@@ -141,20 +150,18 @@ same runs, one session a mode and corner:
 =============  ===================  ===================  ==============
 Mode, corner   Setup WNS            Hold WNS             Skew (clk)
 =============  ===================  ===================  ==============
-func, SS       -0.6 ps (1 end)      +18.3 ps             48.6 ps
-func, TT       +86.0 ps             +14.8 ps             40.5 ps
-func, FF       +121.1 ps            +9.3 ps              41.2 ps
-shift, SS      +299.0 ps            +18.3 ps             48.6 ps
-shift, TT      +412.4 ps            +14.8 ps             40.5 ps
-shift, FF      +476.4 ps            +9.3 ps              41.2 ps
+func, SS       +11.0 ps             +6.4 ps              59.8 ps
+func, TT       +83.5 ps             +4.7 ps              52.2 ps
+func, FF       +119.3 ps            +3.5 ps              47.9 ps
+shift, SS      +301.2 ps            +6.4 ps              59.8 ps
+shift, TT      +420.1 ps            +4.7 ps              52.2 ps
+shift, FF      +482.2 ps            +3.5 ps              47.9 ps
 =============  ===================  ===================  ==============
 
 Skew across the hierarchy stays within 120 ps at every corner, over all
-62,527 registers. The one miss is ``scan_out[64]``, a lane's scan output in
-the functional mode; its cause and the attempts at it are in
-runs/mpm_flat_timing.rst, and it stands in ``signoff/pending``. The earlier
-misses (-41.2 ps setup, -23.6 ps hold, from the spine clocked 60 ps behind
-the lanes' mean) are gone.
+62,527 registers, and the scan ports keep +53.9 ps of setup at SS in the
+functional mode. Release 1.0's one miss, ``scan_out[64]`` at -0.6 ps, and its
+cause and the attempts at it are in runs/mpm_flat_timing.rst.
 
 Earlier runs
 ------------
