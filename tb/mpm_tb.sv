@@ -1084,6 +1084,14 @@ module mpm_tb;
     ring_send(ring_word(OP_WRITE, 4'd4, TABLE_CONTROL, 20'd0, {31'd0, top}));
   endtask
 
+  // Every lane's tables and all rule groups, marked valid, with the ring drained behind them.
+  task automatic load_tables(input bit used_only, input int slot1_percent);
+    load_lane_tables(used_only);
+    load_rules(8'h0f, slot1_percent);
+    set_tables_valid(1, 1);
+    ring_flush();
+  endtask
+
   // Rule entries for every compiled literal in the groups named, slot 1 valid for some.
   task automatic load_rules(input logic [7:0] groups, input int slot1_percent);
     logic [38:0] entry;
@@ -1466,10 +1474,7 @@ module mpm_tb;
     int head;
 
     compile_random(14, 4, 1, 8);
-    load_lane_tables(0);
-    load_rules(8'h0f, 30);
-    set_tables_valid(1, 1);
-    ring_flush();
+    load_tables(0, 30);
     ready_mode = READY_HIGH;
 
     // literals of every length cut at every point, beats of one flow back to back
@@ -1640,10 +1645,7 @@ module mpm_tb;
       model.compile_add(~pattern, 12, 8'd2);
       done = model.compile_tables();
     end
-    load_lane_tables(0);
-    load_rules(8'h0f, 0);
-    set_tables_valid(1, 1);
-    ring_flush();
+    load_tables(0, 0);
 
     records_before = records_out;
     planted = 0;
@@ -1681,6 +1683,19 @@ module mpm_tb;
   // bytes raise no candidate, so a beat's candidate count is set by its trigger bytes.
   localparam logic [7:0] TRIGGER_ALL = 8'h2f;
 
+  // Empty literal table, every bucket hashing the given length under a fresh seed
+  task automatic clear_targets(input int length);
+    model.compile_clear();
+    for (int e = 0; e < ENTRIES; e++) begin
+      model.target_entry[e] = '0;
+      model.target_used[e] = 0;
+    end
+    for (int b = 0; b < BUCKETS; b++) begin
+      model.target_length[b] = 2'(length);
+      model.target_seed[b] = 24'(model.random32());
+    end
+  endtask
+
   task automatic compile_stall_table();
     logic [7:0] index;
     logic [127:0] entry;
@@ -1690,15 +1705,7 @@ module mpm_tb;
         model.target_hi[o][v] = o == 0 ? ((v == 1 || v == 2) ? 16'hffff : 16'h0000) : 16'hffff;
       end
     end
-    model.compile_clear();
-    for (int e = 0; e < ENTRIES; e++) begin
-      model.target_entry[e] = '0;
-      model.target_used[e] = 0;
-    end
-    for (int b = 0; b < BUCKETS; b++) begin
-      model.target_length[b] = 2'd1;
-      model.target_seed[b] = 24'(model.random32());
-    end
+    clear_targets(1);
     // near misses behind 8'h1b, single bytes behind 8'h2b, three bytes behind the all-bucket bytes
     for (int b = 0; b < BUCKETS; b++) begin
       for (int t = 0; t < 4; t++) begin
@@ -1800,10 +1807,7 @@ module mpm_tb;
     logic [7:0] bytes [$];
 
     compile_stall_table();
-    load_lane_tables(1);
-    load_rules(8'h0f, 20);
-    set_tables_valid(1, 1);
-    ring_flush();
+    load_tables(1, 20);
     ready_mode = READY_HIGH;
 
     // the cost of each further four candidates, all lanes at full rate: a run of beats takes
@@ -1944,20 +1948,14 @@ module mpm_tb;
     logic [7:0] bytes [$];
     longint records_before;
 
-    model.compile_clear();
     for (int o = 0; o < 3; o++) begin
       for (int v = 0; v < 16; v++) begin
         model.target_lo[o][v] = o == 0 ? 16'(1 << v) : 16'hffff;
         model.target_hi[o][v] = o == 0 ? (v == 3 ? 16'hffff : 16'h0000) : (o == 1 && v == 3 ? 16'h0000 : 16'hffff);
       end
     end
-    for (int e = 0; e < ENTRIES; e++) begin
-      model.target_entry[e] = '0;
-      model.target_used[e] = 0;
-    end
+    clear_targets(1);
     for (int b = 0; b < BUCKETS; b++) begin
-      model.target_length[b] = 2'd1;
-      model.target_seed[b] = 24'(model.random32());
       literal_bytes = {88'd0, 8'h30 | 8'(b)};
       index = model.hash_index(b, 1, literal_bytes[7:0], 8'd0, 8'd0, model.target_seed[b]);
       model.target_entry[index] = {20'd0, 8'(160 + b), 4'd1, literal_bytes};
@@ -2010,10 +2008,7 @@ module mpm_tb;
   // LATENCY
   task automatic test_latency();
     compile_stall_table();
-    load_lane_tables(1);
-    load_rules(8'h0f, 0);
-    set_tables_valid(1, 1);
-    ring_flush();
+    load_tables(1, 0);
     ready_mode = READY_HIGH;
     check_latency = 1;
 
@@ -2043,16 +2038,9 @@ module mpm_tb;
   task automatic test_backpressure();
     logic [31:0] data;
     compile_stall_table();
-    load_lane_tables(1);
-    load_rules(8'h0f, 30);
-    set_tables_valid(1, 1);
-    ring_flush();
+    load_tables(1, 30);
 
-    for (int l = 0; l < LANES; l++) begin
-      for (int b = 0; b < 40; b++) begin
-        beat_queue[l].push_back(dense_beat(model.random_below(FLOWS)));
-      end
-    end
+    queue_dense_beats(40);
     ready_mode = READY_LOW;
     wait_cycles(10000);
     for (int l = 0; l < LANES; l++) begin
@@ -2076,11 +2064,7 @@ module mpm_tb;
     // until the queues run low.
     load_rules(8'h0f, 100);
     ring_flush();
-    for (int l = 0; l < LANES; l++) begin
-      for (int b = 0; b < 12; b++) begin
-        beat_queue[l].push_back(dense_beat(model.random_below(FLOWS)));
-      end
-    end
+    queue_dense_beats(12);
     ready_mode = READY_LOW;
     wait_cycles(600);
     ready_mode = READY_HIGH;
@@ -2132,13 +2116,18 @@ module mpm_tb;
     return make_beat(flow, model.random_below(4), model.random_chance(1, 2), model.random_chance(1, 4) ? model.random_range(1, 31) : 0, bytes);
   endfunction
 
+  task automatic queue_dense_beats(input int count);
+    for (int l = 0; l < LANES; l++) begin
+      for (int b = 0; b < count; b++) begin
+        beat_queue[l].push_back(dense_beat(model.random_below(FLOWS)));
+      end
+    end
+  endtask
+
   // TOGGLE
   task automatic test_toggle();
     compile_random(16, 4, 1, 10);
-    load_lane_tables(0);
-    load_rules(8'h0f, 40);
-    set_tables_valid(1, 1);
-    ring_flush();
+    load_tables(0, 40);
     stream_setup(16, 30, 5, 70, 20);
     stream_groups = 4;
     set_sources(SOURCE_STREAM, 0);
@@ -2170,10 +2159,7 @@ module mpm_tb;
     int bucket;
 
     compile_random(16, 4, 1, 8);
-    load_lane_tables(0);
-    load_rules(8'h0f, 40);
-    set_tables_valid(1, 1);
-    ring_flush();
+    load_tables(0, 40);
 
     // read-back of every table kind, every lane and the top
     for (int l = 0; l < LANES; l++) begin
@@ -2429,10 +2415,7 @@ module mpm_tb;
     real offset;
     bit settings_checked;
     compile_random(6, 0, 0, 6);
-    load_lane_tables(0);
-    load_rules(8'h0f, 30);
-    set_tables_valid(1, 1);
-    ring_flush();
+    load_tables(0, 30);
     scratch_setup();
 
     for (int kind = 0; kind < 3; kind++) begin
@@ -2639,10 +2622,7 @@ module mpm_tb;
     bit done;
 
     compile_random(12, 0, 0, 8);
-    load_lane_tables(0);
-    load_rules(8'h0f, 30);
-    set_tables_valid(1, 1);
-    ring_flush();
+    load_tables(0, 30);
 
     // open all 128 flows, each ending in the head of a literal
     for (int l = 0; l < LANES; l++) begin
@@ -2817,10 +2797,7 @@ module mpm_tb;
       model.compile_add({80'd0, START_TWO_FIRST, START_TWO_LAST}, 2, 8'd2);
       done = model.compile_tables();
     end
-    load_lane_tables(0);
-    load_rules(8'h0f, 0);
-    set_tables_valid(1, 1);
-    ring_flush();
+    load_tables(0, 0);
     one = '{START_ONE};
     two = '{START_TWO_FIRST, START_TWO_LAST};
 
@@ -2851,10 +2828,7 @@ module mpm_tb;
     apply_reset(1, 0, RESET_NS);
     wait_cycles(6);
     wait_lanes_ready();
-    load_lane_tables(0);
-    load_rules(8'h0f, 0);
-    set_tables_valid(1, 1);
-    ring_flush();
+    load_tables(0, 0);
     records_before = records_out;
     for (int l = 0; l < LANES; l++) begin
       flow = 90 + 8 * l;
@@ -2875,20 +2849,14 @@ module mpm_tb;
     longint records_before;
 
     for (int length = 2; length >= 1; length--) begin
-      model.compile_clear();
       for (int o = 0; o < 3; o++) begin
         for (int v = 0; v < 16; v++) begin
           model.target_lo[o][v] = o == 2 ? 16'hffff : 16'(1 << v);
           model.target_hi[o][v] = o == 2 || v == (o == 0 ? 3 : 5) ? 16'hffff : 16'h0000;
         end
       end
-      for (int e = 0; e < ENTRIES; e++) begin
-        model.target_entry[e] = '0;
-        model.target_used[e] = 0;
-      end
+      clear_targets(length);
       for (int b = 0; b < BUCKETS; b++) begin
-        model.target_length[b] = 2'(length);
-        model.target_seed[b] = 24'(model.random32());
         bytes = {80'd0, length == 2 ? 8'h50 | 8'(b) : 8'h00, 8'h30 | 8'(b)};
         index = model.hash_index(b, length, bytes[7:0], bytes[15:8], 8'd0, model.target_seed[b]);
         model.target_entry[index] = {20'd0, 8'(b + 1), 4'(length), bytes};
@@ -3002,16 +2970,9 @@ module mpm_tb;
     int lost;
 
     compile_stall_table();
-    load_lane_tables(1);
-    load_rules(8'h0f, 30);
-    set_tables_valid(1, 1);
-    ring_flush();
+    load_tables(1, 30);
 
-    for (int l = 0; l < LANES; l++) begin
-      for (int b = 0; b < 16; b++) begin
-        beat_queue[l].push_back(dense_beat(model.random_below(FLOWS)));
-      end
-    end
+    queue_dense_beats(16);
     ready_mode = READY_LOW;
     wait_cycles(800);
     for (int l = 0; l < LANES; l++) begin
@@ -3084,25 +3045,15 @@ module mpm_tb;
     for (int n = 0; n < NODES; n++) begin
       ring_check_read(n, TABLE_CONTROL, 20'd0);
     end
-    load_lane_tables(0);
-    load_rules(8'h0f, 30);
-    set_tables_valid(1, 1);
-    ring_flush();
-    for (int l = 0; l < LANES; l++) begin
-      for (int b = 0; b < 6; b++) begin
-        beat_queue[l].push_back(dense_beat(model.random_below(FLOWS)));
-      end
-    end
+    load_tables(0, 30);
+    queue_dense_beats(6);
     ready_mode = READY_HIGH;
   endtask
 
   // RANDOM
   task automatic test_random();
     compile_random(model.random_range(6, 20), model.random_range(0, 4), 1, model.random_range(3, 12));
-    load_lane_tables(0);
-    load_rules(8'h0f, 30);
-    set_tables_valid(1, 1);
-    ring_flush();
+    load_tables(0, 30);
     for (int round = 0; round < 10; round++) begin
       stream_setup(model.random_range(1, 128), model.random_range(0, 80), model.random_range(0, 20), model.random_range(20, 80),
                    model.random_range(0, 60));
