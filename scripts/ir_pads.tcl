@@ -3,23 +3,14 @@
 # IR_PADS_LANE_LEF. Each partition gets a load on each of its supply pads and loses its own supply pins.
 if {[catch {
   set dir $::env(IR_PADS_DIR)
-  set platform [file join $::env(FLOW_HOME) platforms asap7]
-  read_lef [file join $platform lef asap7_tech_1x_201209.lef]
-  foreach lef [glob [file join $platform lef asap7sc7p5t_28_*_1x_220121a.lef]] {
-    read_lef $lef
-  }
+  source [file join [file dirname [info script]] grid_tech.tcl]
   read_lef [file join $platform lef fakeram7_2048x39.lef]
   read_lef $::env(IR_PADS_LANE_LEF)
   read_lef [file join $dir padload.lef]
   read_def $::env(IR_PADS_DEF)
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
 
-  # Resistances of the kit's extraction rules, per square and per cut
-  foreach {layer ohms} {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
-      M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
+  set_grid_resistance
 
   # SPINE POWER
   set file [open [file join $dir instances.txt]]
