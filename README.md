@@ -43,6 +43,15 @@ one scan output):
   SRAMs' row ends (`runs/mpm_ir_fixes.rst`). The top's worst drop fell from
   0.82% / 0.72% (`top_whole9`) to 0.49% / 0.46% (`top_whole21`).
 
+Commits after `9b81051` leave the design, constraints and layout scripts as
+the release has them. The bench's repeated table loading and beat queueing
+became tasks, and all twelve bench runs print the same lines as before in
+both simulators, run times aside. On that bench, the CI run of `440c2d6`
+gave the table's coverage and mutant figures again at both levels. The two
+drop estimates now read the kit and set the wire resistances from one shared
+file, and `make ir-estimate-lane`, `make ir-estimate-top` and `make ir-pads`
+on the release layouts write the same voltage files as before.
+
 Targets and results
 -------------------
 
