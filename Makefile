@@ -5,7 +5,28 @@ BUILD ?= build
 
 .DEFAULT_GOAL := all
 .PHONY: all layout signoff ci ci-function ci-layout ci-route ci-route-bad-case ci-checks ci-bad-cases ci-early \
-    ci-floorplan ci-floorplan-bad-case clean
+    ci-floorplan ci-floorplan-bad-case clean eco-source
+
+# RELEASE 1.2 SOURCES
+# Release 1.1's RTL and bench are frozen, so that make rebuilds its layout. Release 1.2's changes to them stand as
+# patches in eco/, which make applies to a copy in build/eco. The copy's files are touched after the stamp, so that
+# make takes them as made by it.
+ECO_SOURCE := $(abspath $(or $(BUILD),build))/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_FILES := $(sort $(wildcard models/*.v rtl/common/*.v rtl/lane/*.v rtl/top/*.v tb/*.sv))
+ECO_COPIES := $(addprefix $(ECO_SOURCE)/,$(ECO_FILES))
+
+eco-source: $(ECO_SOURCE)/applied
+
+$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(ECO_FILES)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp --parents $(ECO_FILES) $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	touch $@
+	touch $(ECO_COPIES)
+
+$(ECO_COPIES): $(ECO_SOURCE)/applied ;
 
 include tools/check.mk
 include tools/flow.mk
@@ -19,15 +40,17 @@ all: layout
 # The bench at both levels, with coverage and mutants. The lane is tested where it stands in the top's bench.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci-function:
-	signoff run signoff/mpm.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function/mpm
+ci-function: eco-source
+	signoff run signoff/mpm_eco.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function/mpm_eco
 	signoff run signoff/mpm_lane.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function/mpm_lane
 
 # LAYOUT
-# Both levels at full size to GDS: the lane with its hand-off views first, then the top on those views.
+# Both levels at full size to GDS: the lane with its hand-off views first, then release 1.1's top on those views, and
+# release 1.2's top by the ECO on it.
 layout:
 	$(MAKE) --no-print-directory views-lane
 	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory eco-top
 
 ci-layout: layout
 
@@ -35,7 +58,7 @@ ci-layout: layout
 ci-route:
 	python3 scripts/check_route.py mpm_lane $(BUILD)/mpm_lane/reports/asap7/mpm_lane/base \
 	    $(BUILD)/mpm_lane/logs/asap7/mpm_lane/base signoff/pending
-	python3 scripts/check_route.py mpm $(BUILD)/mpm/reports/asap7/mpm/base $(BUILD)/mpm/logs/asap7/mpm/base \
+	python3 scripts/check_route.py mpm $(BUILD)/mpm_eco/reports/asap7/mpm/base $(BUILD)/mpm_eco/logs/asap7/mpm/base \
 	    signoff/pending
 
 # The check must find misses (exit 1, not 2) in a level with router violations and negative slack.
@@ -61,10 +84,10 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory views-top
+	$(MAKE) --no-print-directory views-top synth-eco eco-source
 	status=0; \
 	signoff run signoff/mpm_lane.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/mpm.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mpm_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-slvt check-ir-sum check-flat-timing ci-floorplan ci-route check-gds \
 	    $(NETLIST_CHECKS) \
 	    || status=1; \

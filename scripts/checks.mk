@@ -5,9 +5,9 @@
 # Each check exits with 1 on a miss and 2 when it can't run, and writes to build/checks/.
 CHECKS = $(BUILD)/checks
 LANE_ROUTED ?= $(BUILD)/mpm_lane/results/asap7/mpm_lane/base
-TOP_ROUTED ?= $(BUILD)/mpm/results/asap7/mpm/base
+TOP_ROUTED ?= $(BUILD)/mpm_eco/results/asap7/mpm/base
 LANE_RUN ?= $(BUILD)/signoff/mpm_lane
-TOP_RUN ?= $(BUILD)/signoff/mpm
+TOP_RUN ?= $(BUILD)/signoff/mpm_eco
 
 # SLVT SHARE
 # Each level's routed DEF, or its placed one until it routes
@@ -161,7 +161,7 @@ ir-maps-bad-case:
 # MERGED GDS
 # The block's GDS against the routed DEFs of both levels: the lane's cells and SRAMs, its four placements in the top,
 # and the top's VDD and VSS straps on M7 to M9.
-GDS_BLOCK ?= $(BUILD)/mpm/views/mpm.gds
+GDS_BLOCK ?= $(BUILD)/mpm_eco/views/mpm.gds
 GDS_TOP_DEF ?= $(TOP_ROUTED)/6_final.def
 GDS_LANE_DEF ?= $(LANE_ROUTED)/6_final.def
 
