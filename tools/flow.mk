@@ -291,3 +291,25 @@ eco-pictures:
 	        openroad -no_splash -exit $(top_PICTURE) > $(ECO_WORK)/$${stage%%:*}_picture.log 2>&1 || exit 1; \
 	    convert $(ECO_WORK)/$${stage%%:*}.png -resize 700x -colors 32 PNG8:runs/mpm_eco_status_$${stage%%:*}.png; \
 	done
+
+# ECO CHECKS' BAD CASES
+# The ECO stage on the same start with chains allowed no room, with ring_clk's leaves, and with gated leaves only: each
+# must stop the stage with its own message and leave no routed database.
+.PHONY: eco-bad-cases
+eco-bad-cases: $(FLOW_BUILD)/mpm/release_checked
+	for fault in length domain gating; do \
+	    work=$(FLOW_BUILD)/eco_bad/$$fault; \
+	    results=$$work/results/asap7/mpm/base; \
+	    rm -rf $$work; mkdir -p $$results; \
+	    cp $(top_RESULTS)/6_final.odb $$results/5_4_eco_start.odb; \
+	    cp $(top_RESULTS)/6_final.sdc $$results/5_4_eco_start.sdc; \
+	    ECO_FAULT=$$fault $(call orfs,mpm,eco_bad/$$fault) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mpm/eco_status.tcl \
+	        RUN_LOG_NAME_STEM=5_4_eco > /dev/null 2>&1; \
+	    grep -h "^ECO stopped" $$work/logs/asap7/mpm/base/5_4_eco.log; \
+	    case $$fault in \
+	        length) says="no clk chain has room";; domain) says="has root 'ring_clk'";; gating) says="is behind ICG";; \
+	    esac; \
+	    grep -q "^ECO stopped: .*$$says" $$work/logs/asap7/mpm/base/5_4_eco.log && test ! -f $$results/5_route.odb \
+	        || { echo "$$fault: the ECO did not stop on its check"; exit 1; }; \
+	    echo "$$fault: stops as it must"; \
+	done
