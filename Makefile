@@ -74,7 +74,7 @@ ci-checks: check-slvt ci-route $(NETLIST_CHECKS)
 ci-bad-cases: check-slvt-bad-case check-ir-sum-bad-case check-flat-timing-bad-case check-flat-timing-scan-bad-case \
     ci-route-bad-case \
     ci-floorplan-bad-case scan-shift-bad-case reset-x-bad-case equivalence-bad-case ir-maps-bad-case \
-    ir-pads-bad-case
+    ir-pads-bad-case eco-bad-cases
 
 # SIGN-OFF
 # Both levels rebuilt to GDS with their views, a whole sign-off run of each, the lane first, the checks across both

@@ -8,13 +8,10 @@ def = "build/mpm_eco/results/asap7/mpm/base/6_final.def"
 gds = "build/mpm_eco/results/asap7/mpm/base/6_final.gds"
 
 # THE ECO
-# The start is release 1.1's routed top as make rebuilds it. Fill cells are taken out where a new cell goes and the
-# gaps are filled again after routing, under new names.
+# The start is release 1.1's routed top as make rebuilds it.
 [frozen]
 start = "build/mpm/results/asap7/mpm/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the ECO's new cells take the places of release fill cells, and the gaps left are filled again"
 
 # Release 1.1's margins less 2 ps (sign-off run top_whole21: setup +18.9 ps at SS, hold +5.4 ps at FF)
 [[goal]]

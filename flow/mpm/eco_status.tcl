@@ -12,6 +12,16 @@ set reports $::env(REPORTS_DIR)/eco
 file mkdir $reports
 set max_chain 300
 
+# A fault for the checks' own test (ECO_FAULT): chains full at their present length, leaves of ring_clk, or leaves
+# behind clock gates only. Each must stop the ECO.
+set fault [expr {[info exists ::env(ECO_FAULT)] ? $::env(ECO_FAULT) : ""}]
+if {$fault ni {"" length domain gating}} {
+    fail "unknown fault $fault"
+}
+if {$fault eq "length"} {
+    set max_chain 0
+}
+
 proc fail {text} {
     puts "ECO stopped: $text"
     exit 1
@@ -330,7 +340,12 @@ set write_n [cell $cell_nand3 status_write_n Y [list A $write_high B $word61 C $
 place_at [lindex $new_cells end] $node_place
 set read_high [cell $cell_nor3 status_read_select Y [list A $control1 B $word61 C $word33]]
 place_at [lindex $new_cells end] $node_place
-set read_n [cell $cell_nand2 status_read_n Y [list A $read_high B $word32]]
+set read_open [cell $cell_nand2 status_read_open Y [list A $read_high B $word32]]
+place_at [lindex $new_cells end] $node_place
+
+# The read select also takes execute1, which control1 implies in every state the node reaches. The equivalence
+# checks compare next states from any state, and without it they found the seven bits different.
+set read_n [cell $cell_or2 status_read_n Y [list A $read_open B [inverted {u_node.execute1$_SDFF_PP0_}]]]
 place_at [lindex $new_cells end] $node_place
 
 # The sticky bits: set by their event, cleared by a write of 1, the event winning
@@ -375,6 +390,7 @@ puts [format "ECO netlist edit: %d cells and %d nets added, %d release pins join
 proc ungated_leaves {port} {
     set root [[[ord::get_db_block] findBTerm $port] getNet]
     set nets [list $root]
+    set gated {}
     set leaves {}
     for {set i 0} {$i < [llength $nets]} {incr i} {
         set net [lindex $nets $i]
@@ -385,11 +401,17 @@ proc ungated_leaves {port} {
             set master [[$inst getMaster] getName]
             if {[string match BUF* $master]} {
                 lappend nets [pin_net $inst Y]
+                if {$net in $gated} {
+                    lappend gated [pin_net $inst Y]
+                }
+            } elseif {$::fault eq "gating" && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend nets [pin_net $inst GCLK]
+                lappend gated [pin_net $inst GCLK]
             } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
                 incr sinks
             }
         }
-        if {$sinks > 0} {
+        if {$sinks > 0 && ($::fault ne "gating" || $net in $gated)} {
             lappend leaves $net
         }
     }
@@ -415,7 +437,7 @@ proc clock_path {net} {
 # Each new flop takes the leaf of the nearest release register on an ungated clk leaf, which is the register that it
 # stands beside where there is one. The nearest leaf buffer instead gave the output-held register a clock 71 ps
 # earlier than the output buffer's, and the hold buffers that match_ready's path then needed cost its setup.
-set leaves [ungated_leaves clk]
+set leaves [ungated_leaves [expr {$fault eq "domain" ? "ring_clk" : "clk"}]]
 if {[llength $leaves] == 0} {
     fail "no ungated clk leaf"
 }
