@@ -279,14 +279,14 @@ $(eco_RESULTS)/6_final.gds: $(FLOW_BUILD)/mpm/release_checked flow/mpm/eco_statu
 
 # ECO PICTURES
 # The spine around the ring node before and after the ECO, with the new cells highlighted.
-ECO_PICTURE_AREA ?= 200 80 280 140
+ECO_PICTURE_AREA ?= 222 98 252 122
 ECO_PICTURE_CELLS ?= status_* *status_sticky* *drained* drain* *held* held_* hold66* drop_* tap_* scan_in_* scan_out_* \
     ports_empty middle_empty buffer_empty queues_empty *room_low* load_slew66*
 .PHONY: eco-pictures
 eco-pictures:
 	for stage in before:$(top_RESULTS) after:$(eco_RESULTS); do \
 	    QT_QPA_PLATFORM=offscreen PICTURE_DEF=$${stage#*:}/6_final.def PICTURE_FILE=$(ECO_WORK)/$${stage%%:*}.png \
-	    PICTURE_RESOLUTION=0.02 PICTURE_LAYERS="M2 M3 M4 M5" PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	    PICTURE_RESOLUTION=0.01 PICTURE_LAYERS="M2 M3" PICTURE_AREA="$(ECO_PICTURE_AREA)" \
 	    PICTURE_HIGHLIGHT="$(ECO_PICTURE_CELLS)" LANE_LEF=$(LANE_VIEWS)/mpm_lane.lef \
 	        openroad -no_splash -exit $(top_PICTURE) > $(ECO_WORK)/$${stage%%:*}_picture.log 2>&1 || exit 1; \
 	    convert $(ECO_WORK)/$${stage%%:*}.png -resize 700x -colors 32 PNG8:runs/mpm_eco_status_$${stage%%:*}.png; \
