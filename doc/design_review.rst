@@ -12,6 +12,12 @@ Rows DR-17 to DR-25 come from a review of the changed plan sections (the power
 grid with the partitions' supply pads, and the spine clocked at the lanes' mean
 register arrival), given only the requirements and those sections.
 
+Rows DR-26 to DR-28 come from a review of the top's status register, made as
+an ECO on the routed top (the Llanberis-MPM plan, Late change after release
+1.1), given only the requirements and the whole plan. Their bench tests are
+sections of existing runs, since sign-off allows twelve, and the ECO's own
+figures are in runs/mpm_eco_status.rst.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 34 14 6
@@ -276,4 +282,57 @@ register arrival), given only the requirements and those sections.
      - Sign-off measures power and drop at the typical corner's 0.70 V. The
        plan says so.
      - ``ir`` in both whole sign-off runs
+     - closed
+   * - DR-26
+     - Output held was set from the live ``match_ready``, which reaches the
+       east-edge pin 350 ps into the 640 ps cycle. The ring node is 165 to
+       205 um away, 218 to 271 ps of wire at 1.32 ps/um and about 40 ps of
+       gates, against about 250 ps left. The ECO moves no cell, so the new
+       endpoint fails setup at SS, and the new branch loads the top's tightest
+       port paths.
+     - high
+     - Every event is registered beside its source, output held beside the
+       output buffer, and sets its sticky bit a cycle later. The
+       Llanberis-MPM interface, Top status, says that an event in cycle ``t``
+       shows in reads from ``t+2``. The held event takes ``match_ready``
+       through a buffer of its own at the pin.
+     - the ring run's held timing section (``match_ready`` low for single
+       cycles, each bit's read timing against the model); the top's sign-off
+       timing after the ECO, with the ``match_ready`` and ``match_valid`` port
+       paths before and after (runs/mpm_eco_status.rst: ``match_ready`` paths
+       1.1 ps less setup, ``match_valid`` 8.5 ps less of 69.2)
+     - closed
+   * - DR-27
+     - Top drained left out the spine's lane boundary registers, and a lane
+       can hold beats for hundreds of cycles while its pick works through
+       candidates, with nothing reaching the top. Software that reloads the
+       rule tables once drained reads 1 gets records looked up in
+       half-written tables.
+     - medium
+     - The term covers the boundary registers and is specified as the top's
+       alone. Software stops the inputs, waits for every lane's busy bit to
+       read 0 and then for top drained. The Llanberis-MPM interface,
+       Reloading the tables, shows that a record still leaving a lane then is
+       in the term 1 to 13 cycles before a later ring word reads it.
+     - the ring run's busy sweep (a record in lane 3's last stage when its
+       busy bit reads 0, the top read behind it) and its reload section; the
+       model's check of every status read, with a read in every ring slot
+       left empty, about one each ring cycle. The bench does not reach inside
+       the block, so top drained is compared as read, not in every cycle
+     - closed
+   * - DR-28
+     - The ECO chose the new flops' clock leaf and chain by distance alone.
+       The nearest chain can be a ``ring_clk`` one, which would mix two clock
+       domains in a chain. It can lack room, since the top's chains hold up to 293 flops
+       and the change adds 13. The nearest leaf can sit behind a clock gate
+       that opens only for a ring word, so room-low events go unrecorded.
+     - medium
+     - An ungated ``clk`` leaf, found by querying the clock network, and
+       ``clk`` chains only, those with spare length, the nearest first, split
+       where needed. The ECO script checks domain, gating and every chain's
+       length and stops on a failure.
+     - the ECO script's domain, gating and chain length checks, each seen to
+       stop it (``make eco-bad-cases``); the scan shift simulation through
+       every chain of the ECO'd top (``make scan-shift-top``, 224 chains, 235
+       to 300 flops); the chain report in runs/mpm_eco_status.rst
      - closed

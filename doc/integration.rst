@@ -17,6 +17,18 @@ and ``top_whole22`` all read SIGNOFF PASS (runs/make_signoff.rst). Figures
 marked (est.) rest on the kit's typical-only SRAM models or on the
 specification's estimated SRAM loads.
 
+Release 1.2 changes only the top. It adds a status register to the top's
+control registers, made as an ECO on release 1.1's routed top, so that the
+ports, the pins and their order, the outline and every placed cell of
+``top_full35`` stay as they are, and the partition and its views are those of
+``lane_full25`` unchanged. The change's 13 new flops join six of the top's
+``clk`` chains, which now hold 294 to 300 flops and keep their ends. The run,
+its counts and its figures are in runs/mpm_eco_status.rst (layout
+``top_eco1``). Other figures in these notes are release 1.1's, measured on
+``top_full35``. The ECO moved no cell and changed no clock buffer, and sign-off
+of ``top_eco1`` reads the top's worst setup and hold no worse than release
+1.1's.
+
 Outline and layers
 ------------------
 
@@ -330,8 +342,8 @@ since the clock arrivals are the same in each (see Clock insertion). The
 SRAMs' own LEF and Liberty are the kit's (``fakeram7_2048x39``,
 ``fakeram_256x128``, ``fakeregfile_128x64``) and are not copied.
 
-``build/mpm/views/``, the block, from ``top_full35`` on the views of
-``lane_full25``:
+``build/mpm_eco/views/``, the block, from release 1.2's top (``top_eco1``, the
+ECO on ``top_full35``) on the views of ``lane_full25``:
 
 ==================================  ============================================  ===================
 File                                Use                                           Corner
@@ -422,6 +434,22 @@ A full load is about 9,300 words, about 37 us at one word a ring cycle. A
 broadcast loads both copies' lanes at once, so two copies with the same tables
 take about 17,500 words. Mask and setting changes of several words are not
 atomic, so tables are best changed with tables valid at 0.
+
+The top's control register 2 is a status register. Bits 0 to 3 record that a
+lane's queue lowered its room signal, bit 4 that ``match_ready`` held back a
+record, and bit 5 that the top dropped a lane record because its tables valid
+was 0. Each stays set until software writes 1 to it or a core reset clears
+it, and a ring reset or BIST leaves it. Bit 8 reads 1 while the top holds nothing. After a core reset
+the register reads ``0x10F``, because each lane queue starts with its room
+signal low, so software writes ``0x0F`` before it relies on bits 0 to 3. The
+Llanberis-MPM interface, Top status, gives the timing of each bit.
+
+To reload the tables while traffic is stopped, software stops the lane inputs,
+reads each lane's register 2 until its busy bit reads 0, reads the top's
+register 2 until top drained reads 1, and then writes the tables as above.
+Top drained covers the top alone, so the lanes must be read first. The
+Llanberis-MPM interface, Reloading the tables, gives the procedure and shows
+that the order leaves no record behind.
 
 Known limits
 ------------

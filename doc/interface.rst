@@ -349,8 +349,19 @@ Top tables
 table  name          index                                     data
 =====  ============  ========================================  ==========================
 4      rule table    ``{slot, group[2:0], id[7:0], word}``     bits ``32w+31:32w`` of the entry
-3      control       ``register[1:0]``                         as for a lane, registers 0 and 1
+3      control       ``register[1:0]``                         see below
 =====  ============  ========================================  ==========================
+
+Control registers of the top:
+
+========  ===========  =========================================================
+register  name         bits
+========  ===========  =========================================================
+0         tables       as for a lane
+1         BIST         as for a lane, with the fail bits of the rule slots
+2         status       see Top status
+3         none         reads 0, and a write does nothing
+========  ===========  =========================================================
 
 A write of word 0 of a rule entry is held in the node, and the write of word 1
 (data ``[6:0]`` = entry bits 38:32) writes the whole entry. A ring access to a
@@ -360,6 +371,69 @@ tables valid is 0, the merge drops every lane record without a lookup. Each
 record is dropped or looked up by the value of tables valid in the cycle the
 merge takes it from its queue, so records still queued when tables valid
 returns to 1 are looked up.
+
+Top status
+~~~~~~~~~~
+
+Register 2 of the top records what software cannot see from outside: back
+pressure on each lane queue, the sink holding a record, records lost for want
+of rule tables, and whether the top still holds anything. A sticky bit is set
+by its event and stays set until software clears it. Top drained is live.
+
+==========  =================  ======  ==============================================================
+Bits        Name               Kind    Set by, or value
+==========  =================  ======  ==============================================================
+``[3:0]``   room low, lane     sticky  a cycle in which lane ``i``'s queue has its room register low
+            0 to 3                     (fewer than 32 entries free), bit ``i``
+``[4]``     output held        sticky  a cycle in which ``match_valid`` is high and ``match_ready``
+                                       low
+``[5]``     record dropped     sticky  a cycle in which the merge drops a lane record because the
+                                       top's tables valid is 0
+``[7:6]``                              read 0
+``[8]``     top drained        live    1 when the top was empty in the cycle before the read
+``[31:9]``                             read 0
+==========  =================  ======  ==============================================================
+
+The top is empty in a cycle when the spine's lane boundary registers (the
+valid registers of the four lane ports), the four lane queues, the merge's
+pick buffer, both stages of the rule lookup, the output queue and both entries
+of the output buffer hold nothing. Top drained covers the top alone. Beats in
+a lane, and records in a partition's match port register, are outside it.
+
+A read executes in the top node's first stage and returns the register as it
+stood at the end of the cycle before, so bit 8 gives the top's state in that
+cycle. Each event is registered beside its source and sets its bit one cycle
+later. An event in cycle ``t`` is therefore seen by every read that executes
+in cycle ``t+2`` or later, and by none before. A write to register 2 clears,
+at the end of the cycle in which it executes, each sticky bit whose data bit
+is 1, and leaves the others. Where a registered event arrives in that same
+cycle, the bit stays 1.
+
+====================================================  ==========================================================
+Case                                                  Outcome
+====================================================  ==========================================================
+event in cycle ``t``, read executes in ``t`` or       the read returns the bit as before the event, and the
+``t+1``                                               event shows in reads from ``t+2``
+clearing write executes in cycle ``w``, no event      reads from ``w+1`` return the bit as 0
+in ``w-1`` or later
+clearing write executes in cycle ``w``, event in      the bit stays 1, because the registered event arrives in
+cycle ``w-1``                                         ``w``, the write's cycle, and the set wins
+clearing write executes in cycle ``w``, event in      the bit is cleared at the end of ``w`` and set again at
+cycle ``w`` or later                                  the end of ``w+1``, so reads from ``w+2`` return 1
+read, then a write of the value read                  only the bits that read 1 are cleared, and an event on any
+                                                      other bit between the read and the write is kept
+``rst_n``                                             the sticky bits and the event registers clear
+first read after ``rst_n`` ends                       ``0x10F``, unless beats have been taken since. Each queue's
+                                                      room register keeps its reset value 0 for the first
+                                                      cycle after the reset, so bits ``[3:0]`` are set, and
+                                                      software clears them by writing ``0x0F``. Bit 8 reads 1
+                                                      once the reset has emptied the spine.
+``ring_rst_n`` alone                                  the bits keep their values, and events during the reset
+                                                      set them
+first read after ``ring_rst_n`` alone ends            the bits as before the reset, with any event since
+memory BIST, lane or top                              the bits keep their values, and events during BIST set
+                                                      them as at any other time
+====================================================  ==========================================================
 
 Tables during traffic
 ~~~~~~~~~~~~~~~~~~~~~
@@ -372,6 +446,57 @@ Tables during traffic
   the write's cycle.
 * The order between ring words and beats is free otherwise: software loads the
   tables with tables valid at 0, or accepts that beats in between see a mix.
+
+Reloading the tables
+~~~~~~~~~~~~~~~~~~~~
+
+To change the tables with nothing in flight, software:
+
+#. Stops the lane inputs, so that no transfer is made at ``lane_*`` after the
+   first read of step 2 is taken at ``ring_in``.
+#. Reads register 2 of each lane (hops 0 to 3) until its busy bit reads 0.
+#. Reads register 2 of the top (hop 4) until top drained reads 1.
+#. Writes the tables and starts the inputs again.
+
+Nothing is left to see a mix of old and new entries, so tables valid may stay
+at 1 throughout.
+
+A lane counts a beat in flight from the second ``clk`` edge after its transfer
+at ``lane_*``. A read taken at ``ring_in`` crosses the ring FIFO, which writes
+it one ring cycle later, so it reaches a lane node at least 4 ns (over six
+``clk`` cycles) after the last transfer, and step 2 sees every beat taken.
+
+A beat leaves the count at the edge where its last records enter the
+partition's match port register, which top drained does not cover, so a record
+can still be leaving a lane when that lane's busy bit reads 0. It is inside the
+top's drained term by the time any later ring word executes in the top node:
+
+* A lane node samples busy in its middle stage, in cycle ``t``, and passes the
+  word on in ``t+1``. With busy at 0 in ``t``, the lane's last records are in
+  its match port register in ``t`` at the latest, and in the top's lane queue
+  from ``t+1``. From there until they leave the output buffer, or are dropped
+  or map to no rule, they move from register to register through stages that
+  the term covers.
+* From lane 3 the word goes straight to the top node, which takes it into its
+  first stage and executes it in ``t+2``. From lane ``k`` below 3 it also
+  passes the spine's register on each hop and three cycles in each later
+  lane, and the top executes it in ``t+2+4(3-k)``.
+* A later word executes at least one cycle after that, and its bit 8 gives the
+  term of ``t+2+4(3-k)`` or later. The term has counted the record since
+  ``t+1``.
+
+=====  ===========================  ======================  ==========
+Lane   Busy word executes at top    Later word's bit 8 of   In hand
+=====  ===========================  ======================  ==========
+3      ``t+2``                      ``t+2``                 1 cycle
+2      ``t+6``                      ``t+6``                 5 cycles
+1      ``t+10``                     ``t+10``                9 cycles
+0      ``t+14``                     ``t+14``                13 cycles
+=====  ===========================  ======================  ==========
+
+These margins count a later word as close as one cycle behind. Software sends
+step 3 only after the last lane's answer has left ``ring_out``, a whole ring
+round trip later.
 
 Memory BIST
 -----------
@@ -411,8 +536,9 @@ logic sees a reset change only at an edge of its own clock. A reset holds the
 logic of each clock from the third or fourth rising edge of that clock after
 its pin falls, and the logic runs again from the fifth or sixth edge after the
 pin rises. Only control state is reset: valid bits, pointers, counters, flow
-flags, tables valid, the BIST state and the bucket masks and settings. SRAM
-contents and data registers are not reset.
+flags, tables valid, the BIST state, the bucket masks and settings, and the
+top's status bits and their event registers. SRAM contents and data registers
+are not reset. The status bits follow Top status.
 
 =================================  ==========================================================
 Event                              Result

@@ -662,3 +662,107 @@ written one corner a session from the extracted wires and from constraints
 without drivers, and the netlist, SPEF, SDC and GDS. The top is built on these
 views, and its GDS takes in the partition's. ``make views`` writes both levels'
 views.
+
+Late change after release 1.1
+-----------------------------
+
+The first change after release 1.1 gives the top's control table a status
+register (register 2, specified in the Llanberis-MPM interface, Top status).
+It is a functional change to the top alone. We make it as an ECO on the
+released layout, so that the closed timing, clock tree, grid and placement
+carry over, and the partition stays as released.
+
+Status register
+~~~~~~~~~~~~~~~
+
+The six sticky bits, their set and clear terms, the drained flop and the read
+multiplexer's new input sit in the top's ring node in the spine. The events
+are registered where they arise: a room-low flop beside each lane queue, a
+drop flop in the merge, and the held flop beside the output buffer at the east
+edge. Each registered event sets its bit a cycle later, which is why an event
+in cycle ``t`` shows only in reads from ``t+2``. The drained term is formed
+from valid registers that the spine already has and is registered in the node.
+The change has 13 new flops in all. No port, pin, SRAM, clock, reset or
+partition changes.
+
+Top drained covers the top alone. Software therefore waits for every lane's
+busy bit before it polls top drained, and the interface (Reloading the tables)
+shows that a record still leaving a lane then is in the top's term 1 to 13
+cycles before any later ring word can read it.
+
+The held event cannot be timed to the spine. ``match_ready`` arrives at its
+east-edge pin 350 ps into the 640 ps cycle, which leaves 290 ps, 270 ps after
+the setup uncertainty and about 250 ps after a flop's setup. The ring node
+stands 165 to 205 um from the pin. At about 1.32 ps/um for repeated wire at SS
+(est.) that is 218 to 271 ps of wire, and the gate with ``match_valid``, the
+set term and the flop's input add about 40 ps, 258 to 311 ps in all. The ECO
+moves no cell to shorten it, and a branch that long would also load the top's
+binding port path (see Timing budgets). Registered beside the output buffer,
+the event reaches its flop over a few microns, and the flop's output has a
+whole cycle, more than 500 ps, for the same wire to the node. The ECO takes
+the held flop's inputs where they add no load to the ``match_ready`` and
+``match_valid`` port paths, and sign-off reports both paths before and after.
+
+ECO on the routed top
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's RTL, bench and layout scripts stay as they are, so that
+``make`` rebuilds its routed top database from the tree's own files. The
+change to the RTL and the bench stands as patches in ``eco/``, which ``make``
+applies to a copy in ``build/eco``. The ECO starts only once the rebuilt
+routed DEF equals that of layout ``top_full35`` byte for byte, on partition
+views that equal those of ``lane_full25`` (``flow/mpm/release_1_1.md5``). The
+ECO is a script of five stages on that database
+(``flow/mpm/eco_status.tcl``), which writes release 1.2's top into a folder
+of its own, and release 1.2's top has a sign-off configuration of its own
+(``signoff/mpm_eco.toml``) with the same limits:
+
+#. Netlist edit. The script finds the registers and nets that the change joins
+   by query (each queue's room register, the merge's pop and tables valid,
+   the output buffer's head valid and ``match_ready``, the valid registers of
+   the drained term, the node's control decode and read multiplexer), and
+   adds, removes or reconnects the cells that the change needs. The
+   equivalence checker proves the edited netlist equal to the changed RTL.
+#. Placement. New cells go into free sites beside their connections. Fill is
+   taken out only where they go, and no cell of the release moves.
+#. Clock and scan. The new flops are mux-D scan flops on a ``clk`` leaf with
+   no clock gate between it and the root, found by querying the clock
+   network, the leaf of the nearest release register on such a leaf. They
+   join ``clk`` chains only. A chain qualifies by its spare length, and of
+   those the nearest takes the flop, so that the flops split across chains
+   where one runs out of room. Every chain stays at or under 300 flops, with
+   its ends unchanged. The script checks each new flop's domain and gating
+   and every chain's length, and stops on a failure.
+#. Routing. Incremental global and detailed routing of the touched nets only,
+   then repair of setup, hold and slew on those nets alone.
+#. Fill, extraction, reports, GDS and views, as in the release flow.
+
+Stage 3 does not take the nearest leaf or chain. The nearest chain can be a
+``ring_clk`` one, whose domain the new flops would break. It can lack room,
+since the top's ``clk`` chains hold up to 293 flops and the change adds 13.
+The nearest leaf can sit behind a clock gate that opens only for a ring word,
+and a room-low flop there would miss its events (the Llanberis-MPM design
+review, DR-28).
+
+The ECO is checked as follows:
+
+- Sign-off's frozen check holds the ports, pins, pin order, outline and
+  placement of the base, and records the counts of cells added, removed,
+  resized and moved and of nets rerouted. No release cell may move.
+- Equivalence is proved against the changed RTL.
+- The release's margins hold. Top setup at SS and hold at FF may be worse
+  than release 1.1's by at most 2 ps, so at least +16.9 ps and +3.4 ps
+  against ``top_whole21``'s +18.9 ps and +5.4 ps. Flat timing, the scan shift
+  simulation through every chain, the IR sum and every other check pass at
+  both levels.
+
+Ranking the chains by spare length first, before distance, sent all 13 flops
+into the one chain with 34 spare places, beside lane 0's queue, up to 330 um
+from where they stand, and its longest link missed setup by 204 ps. Spare
+length is therefore a condition, and distance decides among the chains that
+meet it. The output-held path from ``match_ready`` meets setup at SS and hold
+at FF against a clock leaf that comes early at SS and late at FF, as the
+release's own ``match_ready`` paths do, so its cells and hold buffers are
+SLVT, whose delay grows less from FF to SS. In RVT cells it could not hold
+both margins. The counts, margins, chain lengths and port paths of the run
+are recorded in runs/mpm_eco_status.rst.

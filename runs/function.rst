@@ -166,3 +166,94 @@ The three stay in the figures as survivors, and both levels pass their bars
 with them.
 
 Not run: coverage (from RTL freeze on) and gate-level simulation.
+
+Top status register
+-------------------
+
+The late change after release 1.1 adds register 2 of the top's control table.
+The reference model gained it as a class of its own in the model package. The
+bench may not reach inside the block, so the model takes every input at the
+pins or from its own count of beats and records:
+
+- Output held is exact to the cycle, from ``match_valid`` and ``match_ready``.
+- Top drained is known to be 0 while a beat taken at ``lane_*`` sits in the
+  spine's port register, while a record's second match record is still to
+  leave, and, once every lane's busy bit has read 0, while any record of a
+  beat taken is still to leave. It is known to be 1 when every record of every
+  beat taken has left the pins. In between it is not judged.
+- Room low may be set only while a lane owes more than 32 records, and must be
+  set after 2,000 cycles of ``match_ready`` low with 48 owed. Record dropped
+  may be set only while a record made without the top's tables is in flight.
+- A read or write executes 19 ``clk`` edges after the ring FIFO writes it. We
+  traced this against the top node's first stage for all 573 reads of one run
+  before relying on it.
+
+Every read of register 2 is checked against the model in the cycle it
+executes. Besides the directed reads, the bench sends a status read in every
+ring slot that would stay empty, so each run checks top drained about once a
+ring cycle (2,029 reads in ``ring``). These reads use no random draws and
+occupy no slot of another word, and every earlier line of all twelve runs is
+unchanged in both simulators. Only each changed run's closing count line moves.
+
+===================  =====================================  ====================================================
+Run                  Section                                Line printed at its end
+===================  =====================================  ====================================================
+``ring``             held event 0 to 4 cycles before a      ``status held: events 0 to 4 cycles before a read
+                     read, and 2 before to 1 after a        gave 00111, events 2 before to 1 after a clear
+                     clearing write (DR-26)                 gave 0111``
+``ring``             room low per lane, record dropped,     (checks only)
+                     each bit cleared alone, register 3
+``ring``             a lone record in lane 3 against its    ``status: lane 3 busy over beats 14 to 6 cycles
+                     busy read, beats 14 to 6 cycles        ahead of its read 000111111, top not drained
+                     ahead (DR-27)                          behind each``
+``ring``             reload: inputs stopped, lanes idle,    ``status reload: 18 lane busy reads to idle, then
+                     then top drained, then new rules       2 top reads with drained 0 before it read 1``
+``resets``           ``ring_rst_n`` alone, then ``rst_n``   ``status across resets: 0000001f before, 0000001f
+                     alone, in traffic                      after ring_rst_n alone, 0000000f after rst_n
+                                                            alone``
+``bist``             lane BIST with the bits set and a      ``status through lane BIST: 0000003f before,
+                     held record while it drains            0000003f while it drained, 0000013f after``
+===================  =====================================  ====================================================
+
+The lines are Verilator's. The simulator gives the same ones except
+``20 lane busy reads`` and ``3 top reads`` in the reload. The busy sweep
+shows the lane's last record in its match port register 12 cycles after the
+transfer, as the sampled busy bit falls, and the top read behind it finds the
+record inside the top.
+
+We ran the new checks on copies with a fault each, ``ring`` and ``resets``:
+
+==================================================  =================================================
+Fault                                               Result
+==================================================  =================================================
+held event taken from the live pins, unregistered   ``ring`` fails: bit 4 reads 1 for an event one
+                                                    cycle before the read
+``!match_valid`` left out of top drained            ``ring`` fails: drained reads 1 behind lane 3's
+                                                    idle read and in the probes
+a clearing write wins over the event                ``ring`` fails: the event one cycle before the
+                                                    write is lost
+the bench's crossing taken as 18 edges              both runs fail in the model's checks
+==================================================  =================================================
+
+The bench change stands as a patch in ``eco/`` beside the RTL change, and
+``make eco-source`` applies both to a copy. Sign-off of release 1.2's top on
+that copy, run ``fn_eco2`` (``signoff run signoff/mpm_eco.toml --only
+lock,design,bench,coverage,mutants``):
+
+==========================  ==================  ====================================
+Figure                      Release 1.1         ``fn_eco2``
+==========================  ==================  ====================================
+Bench runs                  12 of 12            12 of 12 (16 items, 99 s)
+Coverage, lines / branch    100% / 99.7%        100% (831 of 831) / 99.7% (335 of 336)
+Mutants, all / control      100% / 95%          30 of 30 / 19 of 20, one proved equal
+==========================  ==================  ====================================
+
+The branch left is the reset synchronizer's ``test_mode`` arm, as before. The
+survivor is ``mpm_bist_march`` line 97, one of the equivalent BIST mutants
+above. In the first run of the check on this bench, before the change moved
+into patches (``fn_eco_top``), the draw took ``top_drained`` stuck at 1, and the
+``latency`` run caught it through the probes.
+
+Room low and record dropped are judged exactly only in the directed sections.
+The model's crossing of 19 edges is the RTL's, which the specification leaves
+open. Not run: gate-level simulation and the lane level.
