@@ -17,6 +17,24 @@ mpm,setup_slack_ns,0.01893
 mpm,synth_cells,18891
 mpm,timed_endpoints,41538
 mpm,wire_length_um,676506
+mpm_eco,bench_beats_over_four_candidates,0
+mpm_eco,bench_cycles,9868
+mpm_eco,bench_lane_gbps,400
+mpm_eco,bench_latency_cycles,18
+mpm_eco,bench_latency_net_cycles,18
+mpm_eco,cell_area_um2,5359.75
+mpm_eco,core_area_um2,87816.1
+mpm_eco,die_area_um2,147518
+mpm_eco,excepted_endpoints,548
+mpm_eco,exceptions,8
+mpm_eco,hold_slack_ns,0.006642
+mpm_eco,max_delays_ns,0.64
+mpm_eco,period_ns,0.64
+mpm_eco,power_mw,523.853
+mpm_eco,setup_slack_ns,0.018934
+mpm_eco,synth_cells,18955
+mpm_eco,timed_endpoints,41590
+mpm_eco,wire_length_um,679449
 mpm_lane,bench_beats_over_four_candidates,0
 mpm_lane,bench_cycles,9868
 mpm_lane,bench_lane_gbps,400
