@@ -6,6 +6,53 @@ empty ``build/``: both levels synthesized and laid out to GDS, the views, a
 whole sign-off run of the lane and then of the top, and the project's own
 checks across both levels. The target fails if any step fails.
 
+Release 1.2, commit 2f893d3 and release runs on 9f8a0ff
+--------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of ``2f893d3``.
+Started 2026-12-24 22:30:29 UTC, ended 23:57:29 UTC (1 h 27 min), exit
+status 0. The rebuilt release 1.1 layouts matched ``flow/mpm/release_1_1.md5``
+(``top_full35``'s routed DEF and ``lane_full25``'s text views), and the ECO's
+routed DEF was byte for byte that of ``top_eco1``, built earlier in another
+folder. The whole sign-off runs are ``lane_whole28`` and ``top_whole23`` (the
+top as ``mpm_eco``); each wrote its figures to ``runs/signoff.csv``, which
+commit ``9f8a0ff`` holds.
+
+=========================  ===============================================
+Step                       Result
+=========================  ===============================================
+``lane_whole28``           SIGNOFF PASS, 27 passed
+``top_whole23``            SIGNOFF PASS, 29 passed, ``frozen`` and the
+                           goals included: setup +18.9 ps, hold +6.6 ps
+SLVT share                 pass, lane 12.4%, top 10.3%
+IR sum                     pass, 0.941% (VDD), 0.959% (VSS) against 2.4%
+Flat timing                pass in all six sessions; ``func`` setup
+                           +11.0 / +85.9 / +118.6 ps and hold +6.8 / +4.7 /
+                           +3.5 ps at SS / TT / FF, scan ports +53.5 ps at
+                           SS; ``shift`` setup +301.2 ps or more
+Floorplan                  pass at both levels, on release 1.1's placed
+                           DEFs, which the ECO keeps
+Route and final slack      pass, lane +8.2 / +4.0 ps, top +10.5 / +7.9 ps
+Merged GDS                 pass, four placements, the top's straps
+Scan shift                 pass, lane 48 chains of 280, block 224 chains
+                           of 235 to 300
+Four-state reset           pass on release 1.2's RTL, the lane and the top
+Equivalence                pass, both final netlists equal to the RTL,
+                           the top to release 1.2's patched RTL
+=========================  ===============================================
+
+From the log::
+
+    SIGNOFF PASS mpm_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mpm_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    mpm: 2966 of 28717 standard cells are SLVT, 10.3% (limit 32%)
+    VDD       0.441    0.500    0.941
+    VSS       0.486    0.473    0.959
+    clock clk: 62540 registers, arrival 502.7 to 562.6 ps, skew 59.8 ps (limit 120 across the hierarchy)
+    mpm: 224 chains, 63007 scan flops on them, 235 to 300 a chain
+
+RELEASE-RUNS
+
 Release 1.1, commit 219e252 and release runs on 9b81051
 --------------------------------------------------------
 

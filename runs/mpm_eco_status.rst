@@ -123,7 +123,26 @@ held register took SLVT, ``swaps.txt``) and the drained term from the lane
 ports (+39.2 ps). The new paths' hold is at least +6 ps at FF, the margin the
 stage repairs to.
 
-SIGNOFF-TABLE
+Sign-off of release 1.1's top (``top_whole21``) and of release 1.2's
+(``top_whole23``, ``make signoff`` from a clean checkout of ``2f893d3``):
+
+==============================  ===============  ===============  ===========
+Figure                          ``top_whole21``  ``top_whole23``  Bar
+==============================  ===============  ===============  ===========
+Setup at SS, worst              +18.9 ps         +18.9 ps         +16.9 ps
+Hold at FF, worst               +5.4 ps          +6.6 ps          +3.4 ps
+Clock skew                      22.9 ps          22.9 ps
+Static IR drop, VDD             0.49%            0.50%            1.6%
+Power at the workload           523.7 mW         523.9 mW
+Standard cells placed           28,604           28,717
+SLVT share                      10.3%            10.3%            32%
+==============================  ===============  ===============  ===========
+
+The worst setup path is still release 1.1's ``match_ready`` to
+``u_out_buffer.head_data[26]``, and the worst hold path ``match_ready`` to
+``head_data[46]``. Sign-off's ``frozen``, ``equiv`` and ``rtl`` checks pass,
+and both margins are held as the release's less 2 ps, which
+``signoff/mpm_eco.toml`` sets as goals.
 
 Run time
 --------

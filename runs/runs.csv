@@ -79,3 +79,4 @@ top_full55,mpm,pdn,,,,,,,"grid only: the release's floorplan step with the old M
 lane_full24,mpm_lane,final,-0.0123,-0.1283,0.0040,,0,,"lane_full23 with the clock buffer padding and centring of lane_full37 (every BUFx24, BUFx12f and BUFx8 padded, BUFx24 and BUFx12f centred on M5 pairs); global route ended at -37.2 ps after repair, u_rank.prefix_counts[0] into u_rank.base_block_total[6] through moved clock branches; not kept"
 lane_full25,mpm_lane,final,0.0082,0,0.0040,,0,,"lane_full23 with only the tree's BUFx24 padded by 15 sites and 107 of 129 centred on their nearest M5 pair; worst hold u_filter.count_candidates[416] into [436]; release 1.1: rebuilt byte for byte by make signoff from a clean checkout of 219e252; sign-off runs lane_whole26 (--record) and lane_whole27 (--release on 9b81051), SIGNOFF PASS, setup +13.5 ps, hold +3.5 ps, IR 0.44% / 0.49%"
 top_full35,mpm,final,0.0116,0,0.0072,,0,,"on lane_full25's views, with the scan enable stage and the clock buffer padding (BUFx24, BUFx12f, BUFx8) and the M5 pairs at the rule SRAMs' row ends; sign-off timing run: setup +18.9 ps, hold +5.4 ps, electrical pass (lane_full25's: +13.5 ps, +3.5 ps, pass); an earlier start on lane_full24 was stopped in the tree stage; release 1.1: rebuilt byte for byte by make signoff from a clean checkout of 219e252; sign-off runs top_whole21 (--record) and top_whole22 (--release on 9b81051), SIGNOFF PASS, setup +18.9 ps, hold +5.4 ps, IR 0.49% / 0.46%; flat timing passes all six sessions (setup +11.0 ps at SS, hold +3.5 ps at FF, scan ports +53.9 ps); make ir-pads 1.41% / 1.28% (est.)"
+top_eco1,mpm,eco,0.0105,0,0.0079,,0,,"release 1.2: the status register ECO (flow/mpm/eco_status.tcl) on top_full35 rebuilt byte for byte from the tree; 99 cells and 13 scan flops added by query, 16 by the repair, none of the release moved or resized; ECO stage 25 s; sign-off run top_whole23 (make signoff on 2f893d3), SIGNOFF PASS with frozen: setup +18.9 ps, hold +6.6 ps, IR 0.50% / 0.47%; runs/mpm_eco_status.rst"
