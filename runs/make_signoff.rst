@@ -51,7 +51,20 @@ From the log::
     clock clk: 62540 registers, arrival 502.7 to 562.6 ps, skew 59.8 ps (limit 120 across the hierarchy)
     mpm: 224 chains, 63007 scan flops on them, 235 to 300 a chain
 
-RELEASE-RUNS
+``signoff run --release`` at both levels on ``9f8a0ff`` (the records of
+this run, with the design files of ``2f893d3``), in the clone's folder with
+its build, from 00:24 to 01:25 UTC: ``lane_whole29`` SIGNOFF PASS, 28 passed,
+and ``top_whole24`` SIGNOFF PASS, 30 passed, each with the record compared.
+In that folder the ``lock`` check reads not applicable; ``signoff lock`` in
+the project's own checkout passed (0 of 2 locked files missing or changed).
+
+``.ci/run`` on a clean clone of ``f707f84`` with an empty ``HOME``: 6 passed,
+0 failed, in 31 min 18 s, the ECO checks' bad cases among them.
+
+::
+
+    SIGNOFF PASS mpm_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mpm_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 Release 1.1, commit 219e252 and release runs on 9b81051
 --------------------------------------------------------

@@ -17,7 +17,7 @@ green, SLVT red), M4 wiring and six SRAM outlines, and the two rule SRAMs at
 mid-height in the spine. `runs/mpm_routed.png` and `runs/mpm_lane_routed.png`
 show the routed DEFs of both levels.*
 
-**Release 1.2 is commit `RELEASE12`. The block is signed off.** Release 1.2
+**Release 1.2 is commit `9f8a0ff`. The block is signed off.** Release 1.2
 adds the top's status register (register 2 of the top's control table: room
 low per lane, output held and record dropped as sticky bits, and top drained;
 the interface, Top status) and the reload procedure that uses it (the
@@ -29,11 +29,13 @@ The RTL and bench change stand as patches in `eco/`, which `make eco-source`
 applies to a copy in `build/eco`. Not a cell of release 1.1 moved, and the
 lane and its views are release 1.1's (`runs/mpm_eco_status.rst`, layout
 `top_eco1`). One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-`2f893d3` gave **SIGNOFF PASS at both levels** (`LANE_RUN`, `TOP_RUN`), the
+`2f893d3` gave **SIGNOFF PASS at both levels** (`lane_whole28`, `top_whole23`), the
 frozen check and the release's margins included, and every one of the
 project's own checks passed (`runs/make_signoff.rst`). `signoff run
---release` at both levels on `RELEASE12` read SIGNOFF PASS (`LANE_REL`,
-`TOP_REL`). The table below gives release 1.2's figures.
+--release` at both levels on `9f8a0ff`, whose design files are those of
+`2f893d3`, read SIGNOFF PASS (`lane_whole29`, `top_whole24`), and `signoff
+lock` passed. `.ci/run` on a clean clone of `f707f84` with an empty HOME
+passed 6 of 6 steps in 31 min. The table below gives release 1.2's figures.
 
 Release 1.1 is commit `9b81051` (runs `lane_whole26`, `top_whole21`, layouts
 `lane_full25` and `top_full35`; release runs `lane_whole27`, `top_whole22`).
