@@ -7,6 +7,7 @@
     "rtl/common/mpm_ram_literal.v",
     "rtl/common/mpm_ram_rule.v",
     "rtl/common/mpm_reset_sync.v",
+    "rtl/common/mpm_revision_bit.v",
     "rtl/common/mpm_sync.v",
     "rtl/lane/mpm_carry.v",
     "rtl/lane/mpm_confirm.v",
@@ -74,7 +75,7 @@
       "+test=backpressure",
       "+test=toggle",
       "+test=ring",
-      "+test=resets",
+      "+test=resets +revision",
       "+test=bist",
       "+test=bist_backpressure",
       "+test=random +seed=1",

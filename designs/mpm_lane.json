@@ -36,6 +36,7 @@
     "files": [
       "rtl/common/mpm_ram_rule.v",
       "rtl/common/mpm_reset_sync.v",
+      "rtl/common/mpm_revision_bit.v",
       "rtl/common/mpm_sync.v",
       "rtl/top/mpm.v",
       "rtl/top/mpm_lane_port.v",
@@ -63,7 +64,7 @@
       "+test=backpressure",
       "+test=toggle",
       "+test=ring",
-      "+test=resets",
+      "+test=resets +revision",
       "+test=bist",
       "+test=bist_backpressure",
       "+test=random +seed=1",

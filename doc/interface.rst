@@ -360,8 +360,14 @@ register  name         bits
 0         tables       as for a lane
 1         BIST         as for a lane, with the fail bits of the rule slots
 2         status       see Top status
-3         none         reads 0, and a write does nothing
+3         revision     ``[7:0]`` revision, with the major number in ``[7:4]`` and the
+                       minor number in ``[3:0]`` (``0x13`` in release 1.3), and
+                       ``[31:8]`` read 0
 ========  ===========  =========================================================
+
+A write to the revision register does nothing, and no reset, BIST or mode
+changes it. Each revision bit is set in metal alone, so a metal-only change of
+the block, in a lane or at the top, raises the minor number.
 
 A write of word 0 of a rule entry is held in the node, and the write of word 1
 (data ``[6:0]`` = entry bits 38:32) writes the whole entry. A ring access to a

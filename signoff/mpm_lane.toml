@@ -89,3 +89,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# RELEASE 1.3 MARGINS
+# Release 1.2's lane setup less 2 ps, and hold at +3.4 ps (sign-off run lane_whole28: setup +13.5 ps at SS, hold
+# +3.5 ps at FF)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0115
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0034

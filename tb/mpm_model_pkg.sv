@@ -27,6 +27,8 @@ package mpm_model_pkg;
   localparam logic [3:0] TABLE_RULE = 4'd4;
 
   localparam logic [31:0] BIST_DONE = 32'h2;
+  // revision of the block: major 1, minor 3
+  localparam logic [7:0] REVISION = 8'h13;
 
   typedef logic [BUCKETS-1:0] bucket_set_t;
 
@@ -520,6 +522,9 @@ package mpm_model_pkg;
         if (index[1:0] == 1) begin
           return bist_status[TOP_NODE];
         end
+        if (index[1:0] == 3) begin
+          return {24'd0, REVISION};
+        end
       end
       return '0;
     endfunction
@@ -845,6 +850,105 @@ package mpm_model_pkg;
 
     function logic [95:0] random_literal_bytes();
       return {random32(), random32(), random32()};
+    endfunction
+
+  endclass
+
+  // TOP STATUS REGISTER
+  // Register 2 of the top, one call of status_clock for each clk edge. The sticky bits are kept
+  // as two sets, those that must read 1 and those that may. Output held comes from the pins and
+  // is exact to the cycle. Room low, record dropped and top drained come from the bench's own
+  // count of beats and records entered into the top and left it, which fixes them only at times:
+  // a record's exact way through the queues and the merge is not modelled cycle by cycle.
+  localparam int STATUS_HISTORY = 1024;
+  localparam logic [5:0] STATUS_ROOM = 6'h0f;
+
+  class mpm_status;
+    logic [5:0] sure;
+    logic [5:0] maybe;
+    logic [5:0] event_sure;   // event registers beside the sources
+    logic [5:0] event_maybe;
+    bit known;
+
+    // state after each edge, by cycle
+    logic [5:0] history_sure [STATUS_HISTORY];
+    logic [5:0] history_maybe [STATUS_HISTORY];
+    bit history_busy [STATUS_HISTORY];
+    bit history_empty [STATUS_HISTORY];
+    bit history_known [STATUS_HISTORY];
+    longint history_cycle [STATUS_HISTORY];
+
+    // The core reset clears every bit and event register; until it has settled nothing is known.
+    function void core_reset();
+      sure = '0;
+      maybe = '0;
+      event_sure = '0;
+      event_maybe = '0;
+      known = 0;
+    endfunction
+
+    // Each queue's room register holds its reset value 0 for the first cycle after the reset,
+    // so every room low bit is set once the reset has settled.
+    function void reset_settled();
+      sure = STATUS_ROOM;
+      maybe = STATUS_ROOM;
+      event_sure = '0;
+      event_maybe = '0;
+      known = 1;
+    endfunction
+
+    // One edge: the sticky bits take the event registers as they stood before it, less the bits
+    // that a write executing in the cycle before cleared, and the registers take this edge's events.
+    // Top drained reads the top's state in the cycle before, so the edge records that state.
+    function void clock(input longint cycle, input logic [5:0] clear, input logic [5:0] new_sure,
+                        input logic [5:0] new_maybe, input bit busy, input bit empty);
+      int slot;
+      sure = (sure & ~clear) | event_sure;
+      maybe = (maybe & ~clear) | event_maybe;
+      event_sure = new_sure;
+      event_maybe = new_maybe | new_sure;
+      slot = int'(cycle % STATUS_HISTORY);
+      history_sure[slot] = sure;
+      history_maybe[slot] = maybe;
+      history_busy[slot] = busy;
+      history_empty[slot] = empty;
+      history_known[slot] = known;
+      history_cycle[slot] = cycle;
+    endfunction
+
+    function bit can_check(input longint read_cycle);
+      int slot;
+      int previous;
+      slot = int'(read_cycle % STATUS_HISTORY);
+      previous = int'((read_cycle - 1) % STATUS_HISTORY);
+      return history_cycle[slot] == read_cycle && history_cycle[previous] == read_cycle - 1 && history_known[slot] &&
+             history_known[previous];
+    endfunction
+
+    // A read that executes in cycle `read_cycle` returns the bits as they stood after that
+    // cycle's edge, and bit 8 the top's state in the cycle before. Gives "" when the value fits.
+    function string check_read(input longint read_cycle, input logic [31:0] data);
+      int slot;
+      int previous;
+      if (!can_check(read_cycle)) begin
+        return "";
+      end
+      slot = int'(read_cycle % STATUS_HISTORY);
+      previous = int'((read_cycle - 1) % STATUS_HISTORY);
+      if (data[31:9] != 0 || data[7:6] != 0) begin
+        return $sformatf("status %h has bits set outside [8] and [5:0]", data);
+      end
+      if ((data[5:0] & history_sure[slot]) != history_sure[slot] || (data[5:0] & ~history_maybe[slot]) != 0) begin
+        return $sformatf("status %h in cycle %0d: sticky bits %b must read 1 and only %b may", data, read_cycle,
+                         history_sure[slot], history_maybe[slot]);
+      end
+      if (history_busy[previous] && data[8]) begin
+        return $sformatf("status %h in cycle %0d: top drained reads 1 with a beat or record in the top", data, read_cycle);
+      end
+      if (history_empty[previous] && !data[8]) begin
+        return $sformatf("status %h in cycle %0d: top drained reads 0 with the top empty", data, read_cycle);
+      end
+      return "";
     endfunction
 
   endclass

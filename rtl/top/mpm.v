@@ -119,6 +119,7 @@ module mpm #(
   wire [15:0]   part_match_valid;
   wire [367:0]  part_match_data;
   wire [3:0]    part_room;
+  wire [3:0]    room_low;
   wire          close_lanes;
 
   genvar i;
@@ -241,6 +242,7 @@ module mpm #(
         .record_valid (part_match_valid[4*i +: 4]),
         .record_data  (part_match_data[92*i +: 92]),
         .room         (part_room[i]),
+        .room_low     (room_low[i]),
         .head_valid   (queue_valid[i]),
         .head_data    (queue_data[23*i +: 23]),
         .pop          (queue_pop[i])
@@ -257,6 +259,7 @@ module mpm #(
   wire [1:0]  pick_lane;
   wire [22:0] pick_record;
   wire        pick_take;
+  wire        dropped;
 
   mpm_merge u_merge (
     .clk          (clk),
@@ -269,7 +272,8 @@ module mpm #(
     .pick_valid   (pick_valid),
     .pick_lane    (pick_lane),
     .pick_record  (pick_record),
-    .pick_take    (pick_take)
+    .pick_take    (pick_take),
+    .dropped      (dropped)
   );
 
   // RULE LOOKUP
@@ -289,6 +293,7 @@ module mpm #(
   wire        out_push;
   wire [63:0] out_push_data;
   wire        lookup_idle;
+  wire        lookup_empty;
 
   mpm_rule_lookup u_lookup (
     .clk             (clk),
@@ -313,7 +318,8 @@ module mpm #(
     .out_full        (out_full),
     .out_valid       (out_push),
     .out_data        (out_push_data),
-    .idle            (lookup_idle)
+    .idle            (lookup_idle),
+    .empty           (lookup_empty)
   );
 
   // OUTPUT
@@ -321,6 +327,7 @@ module mpm #(
   wire        out_valid;
   wire [63:0] out_data;
   wire        out_ready;
+  wire        held;
 
   mpm_out_queue u_out_queue (
     .clk        (clk),
@@ -342,7 +349,8 @@ module mpm #(
     .in_ready    (out_ready),
     .match_valid (match_valid),
     .match_data  (match_data),
-    .match_ready (match_ready)
+    .match_ready (match_ready),
+    .held        (held)
   );
 
   // TOP NODE AND BIST
@@ -351,6 +359,10 @@ module mpm #(
   wire       bist_done;
   wire [1:0] bist_fail;
   wire       bist_clear;
+
+  // Top drained: nothing in the spine's lane boundary registers, the lane
+  // queues, the merge, the rule lookup, the output queue or the output buffer.
+  wire top_drained = !(|part_valid) & !(|queue_valid) & !pick_valid & lookup_empty & !out_valid & !match_valid & out_ready;
 
   mpm_top_ring u_node (
     .clk             (clk),
@@ -366,6 +378,8 @@ module mpm #(
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),
     .bist_clear      (bist_clear),
+    .status_events   ({dropped, held, room_low}),
+    .top_drained     (top_drained),
     .rule_enable     (rule_enable),
     .rule_write      (rule_write),
     .rule_slot       (rule_slot),

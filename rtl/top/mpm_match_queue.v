@@ -6,6 +6,7 @@ module mpm_match_queue (
   input  wire [3:0]  record_valid,
   input  wire [91:0] record_data,
   output wire        room,
+  output wire        room_low,     // status event: room was low in the cycle before
   output wire        head_valid,
   output wire [22:0] head_data,
   input  wire        pop
@@ -205,7 +206,21 @@ module mpm_match_queue (
     end
   end
 
+  // STATUS EVENT
+  // The room signal low, registered here beside the queue, since the top's
+  // ring node that counts it stands across the spine.
+  reg room_low_reg;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      room_low_reg <= 1'b0;
+    end else begin
+      room_low_reg <= !room_reg;
+    end
+  end
+
   assign room       = room_reg;
+  assign room_low   = room_low_reg;
   assign head_valid = head_valid_reg;
   assign head_data  = head_reg;
 

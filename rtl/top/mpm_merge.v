@@ -10,7 +10,8 @@ module mpm_merge (
   output wire        pick_valid,
   output wire [1:0]  pick_lane,
   output wire [22:0] pick_record,
-  input  wire        pick_take
+  input  wire        pick_take,
+  output wire        dropped       // status event: a record was dropped in the cycle before
 );
 
   reg [3:0]  last;  // one-hot
@@ -86,6 +87,19 @@ module mpm_merge (
 
   wire [24:0] head = read_slot ? slot1 : slot0;
 
+  // STATUS EVENT
+  // A record dropped at the pick for want of tables, registered here.
+  reg drop_reg;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      drop_reg <= 1'b0;
+    end else begin
+      drop_reg <= pop & !tables_valid;
+    end
+  end
+
+  assign dropped     = drop_reg;
   assign pick_valid  = nonempty_reg;
   assign pick_lane   = head[24:23];
   assign pick_record = head[22:0];

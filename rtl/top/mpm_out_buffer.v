@@ -7,7 +7,8 @@ module mpm_out_buffer (
   output wire        in_ready,
   output wire        match_valid,
   output wire [63:0] match_data,
-  input  wire        match_ready
+  input  wire        match_ready,
+  output wire        held          // status event: the output was held in the cycle before
 );
 
   reg        head_valid;
@@ -44,6 +45,21 @@ module mpm_out_buffer (
     end
   end
 
+  // STATUS EVENT
+  // The live match_ready arrives late in the cycle at this edge of the block,
+  // so the held output is registered here, beside the buffer, and counted in
+  // the top's ring node one cycle later.
+  reg held_reg;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      held_reg <= 1'b0;
+    end else begin
+      held_reg <= head_valid & !match_ready;
+    end
+  end
+
+  assign held        = held_reg;
   assign in_ready    = !spare_valid;
   assign match_valid = head_valid;
   assign match_data  = head_data;

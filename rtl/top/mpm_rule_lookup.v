@@ -22,7 +22,8 @@ module mpm_rule_lookup (
   input  wire        out_full,
   output wire        out_valid,
   output wire [63:0] out_data,
-  output wire        idle
+  output wire        idle,
+  output wire        empty         // no record in either stage
 );
 
   // READ STAGE
@@ -155,5 +156,6 @@ module mpm_rule_lookup (
 
   assign pick_take = take;
   assign idle      = !lookup_valid;
+  assign empty     = !lookup_valid & !data_valid;
 
 endmodule

@@ -13,6 +13,8 @@ module mpm_top_ring (
   input  wire        bist_done,
   input  wire [1:0]  bist_fail,
   input  wire        bist_clear,
+  input  wire [5:0]  status_events,  // registered at their sources: room low 0 to 3, output held, record dropped
+  input  wire        top_drained,
   output wire        rule_enable,
   output wire        rule_write,
   output wire        rule_slot,
@@ -107,9 +109,51 @@ module mpm_top_ring (
   assign bist_start   = write_bist & word1[0];
   assign tables_valid = tables_valid_reg;
 
+  // STATUS REGISTER
+  // Each sticky bit is set by its event register, which stands beside the
+  // event's source, and cleared by a write of 1 to it. An event that arrives
+  // in the cycle of the clearing write wins, so none is lost. Top drained is
+  // live: it follows the term of the cycle before.
+  reg [5:0] status_sticky;
+  reg       drained_reg;
+
+  wire write_status = control1 & !read1 & (word1[33:32] == 2'd2);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      status_sticky <= 6'd0;
+    end else begin
+      status_sticky <= (status_sticky & ~({6{write_status}} & word1[5:0])) | status_events;
+    end
+  end
+
+  always @(posedge clk) begin
+    drained_reg <= top_drained;
+  end
+
+  // REVISION REGISTER
+  // Each bit is the output of its own pair of tie cells, so a metal-only
+  // change sets a new revision by moving the bit's joint to the other cell.
+  localparam [7:0] REVISION = 8'h13;  // major 1, minor 3
+
+  wire [7:0] revision;
+
+  genvar i;
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : gen_revision
+      mpm_revision_bit #(
+        .VALUE (REVISION[i])
+      ) u_revision (
+        .value (revision[i])
+      );
+    end
+  endgenerate
+
   wire [31:0] tables_value  = {31'd0, tables_valid_reg};
   wire [31:0] bist_value    = {22'd0, bist_fail, 5'd0, |bist_fail, bist_done, bist_busy};
-  wire [31:0] control_value = !control1 ? 32'd0 : (word1[33:32] == 2'd0) ? tables_value : (word1[33:32] == 2'd1) ? bist_value : 32'd0;
+  wire [31:0] status_value  = {23'd0, drained_reg, 2'b00, status_sticky};
+  wire [31:0] revision_value = {24'd0, revision};
+  wire [31:0] control_value = !control1 ? 32'd0 : (word1[33:32] == 2'd0) ? tables_value : (word1[33:32] == 2'd1) ? bist_value : (word1[33:32] == 2'd2) ? status_value : revision_value;
 
   // STAGE 2
 
