@@ -61,13 +61,6 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(call orfs_results,$(1))/1_2_yosys.sdc
 
 # SYNTHESIS OF ONE LEVEL
-# Release 1.2's top (eco) is synthesized from the patched copy of the RTL, as the reference of its equivalence.
-eco_DESIGN := mpm
-eco_RTL = $(addprefix $(ECO_SOURCE)/,$(top_RTL))
-eco_BLACKBOXES := $(top_BLACKBOXES)
-eco_MACROS := $(top_MACROS)
-eco_SYNTH := $(FLOW_BUILD)/synth/mpm_eco
-
 define synth_rules
 $(1)_SYNTH ?= $(FLOW_BUILD)/synth/$($(1)_DESIGN)
 
@@ -89,7 +82,7 @@ $$($(1)_SYNTH)/$($(1)_DESIGN).v: $$($(1)_RTL) constraints/$($(1)_DESIGN).sdc too
 	gatesyn --run-record $$($(1)_SYNTH)/run.json tools/synth.tcl > $$($(1)_SYNTH)/synth.log 2>&1
 endef
 
-$(foreach level,$(FLOW_LEVELS) eco,$(eval $(call synth_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call synth_rules,$(level))))
 
 # STEPS OF ONE LEVEL
 define level_rules
@@ -99,7 +92,7 @@ $(1)_RESULTS := $(call orfs_results,$($(1)_DESIGN))
 
 # A new netlist, constraint or layout setting starts the layout afresh.
 $$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_SYNTH)/$($(1)_DESIGN).v constraints/$($(1)_DESIGN).sdc $$($(1)_LAYOUT_INPUTS) \
-        $$(filter-out %/picture.tcl %/abstract.tcl %/mode_constraints.tcl %/eco_status.tcl %/release_1_1.md5, \
+        $$(filter-out %/picture.tcl %/abstract.tcl %/mode_constraints.tcl, \
             $$(wildcard flow/$($(1)_DESIGN)/* flow/common/*.tcl))
 	rm -rf $(FLOW_BUILD)/$($(1)_DESIGN)/results $(FLOW_BUILD)/$($(1)_DESIGN)/logs $(FLOW_BUILD)/$($(1)_DESIGN)/reports $(FLOW_BUILD)/$($(1)_DESIGN)/objects
 	mkdir -p $$($(1)_RESULTS)
@@ -203,32 +196,34 @@ views-lane: final-lane
 # BLOCK HAND-OFF VIEWS
 # The block as chip integration takes it: Liberty at three corners, each on the lane's view of that corner, the LEF
 # abstract, the merged GDS, and both levels' netlists, parasitics and constraints.
-TOP_VIEWS := $(FLOW_BUILD)/mpm_eco/views
+TOP_VIEWS := $(FLOW_BUILD)/mpm/views
 .PHONY: views-top views
-views-top: eco-top
+views-top: final-top
 	rm -rf $(TOP_VIEWS)
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow:SS typical:TT fast:FF; do \
 	    VIEW_CORNER=$${corner%:*} \
 	    VIEW_LIBS="$(call corner_libs,$${corner#*:}) $(LANE_VIEWS)/mpm_lane_$${corner%:*}.lib $(ASAP7)/lib/NLDM/fakeram7_2048x39.lib" \
-	    VIEW_DB=$(eco_RESULTS)/6_final.odb \
-	    VIEW_SPEF=$(eco_RESULTS)/6_final.spef \
+	    VIEW_DB=$(top_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(top_RESULTS)/6_final.spef \
 	    VIEW_DIR=$(TOP_VIEWS) \
 	    CONSTRAINTS_FILE=constraints/mpm.sdc \
 	    $(LAYPNR) -exit flow/mpm/abstract.tcl > $(TOP_VIEWS)/$${corner%:*}.log 2>&1 || exit 1; \
 	done
 	VIEW_LIBS="$(call corner_libs,SS) $(LANE_VIEWS)/mpm_lane_slow.lib $(ASAP7)/lib/NLDM/fakeram7_2048x39.lib" \
-	VIEW_DB=$(eco_RESULTS)/6_final.odb VIEW_SPEF=$(eco_RESULTS)/6_final.spef \
+	VIEW_DB=$(top_RESULTS)/6_final.odb VIEW_SPEF=$(top_RESULTS)/6_final.spef \
 	CONSTRAINTS_FILE=constraints/mpm_shift.sdc VIEW_SDC=$(TOP_VIEWS)/mpm_shift.sdc \
 	    $(LAYPNR) -exit flow/common/mode_constraints.tcl > $(TOP_VIEWS)/shift_sdc.log 2>&1
-	cp $(eco_RESULTS)/6_final.gds $(TOP_VIEWS)/mpm.gds
-	cp $(eco_RESULTS)/6_final.v $(TOP_VIEWS)/mpm.v
-	cp $(eco_RESULTS)/6_final.spef $(TOP_VIEWS)/mpm.spef
-	cp $(eco_RESULTS)/6_final.sdc $(TOP_VIEWS)/mpm.sdc
+	cp $(top_RESULTS)/6_final.gds $(TOP_VIEWS)/mpm.gds
+	cp $(top_RESULTS)/6_final.v $(TOP_VIEWS)/mpm.v
+	cp $(top_RESULTS)/6_final.spef $(TOP_VIEWS)/mpm.spef
+	cp $(top_RESULTS)/6_final.sdc $(TOP_VIEWS)/mpm.sdc
 	cp $(LANE_VIEWS)/mpm_lane.v $(LANE_VIEWS)/mpm_lane.spef $(LANE_VIEWS)/mpm_lane.sdc $(LANE_VIEWS)/mpm_lane_shift.sdc \
 	    $(TOP_VIEWS)/
 
+# The spare cell lists go beside the views (scripts/checks.mk).
 views: views-lane views-top
+	$(MAKE) --no-print-directory spare-list
 
 # LANE VIEWS FROM PLACEMENT
 # The lane's Liberty at three corners, one a session, and its LEF abstract, from the placed database.
@@ -242,74 +237,4 @@ abstract-lane: place-lane
 	    VIEW_DIR=$(FLOW_BUILD)/mpm_lane/views \
 	    CONSTRAINTS_FILE=constraints/mpm_lane.sdc \
 	    $(LAYPNR) -exit flow/mpm_lane/abstract.tcl > $(FLOW_BUILD)/mpm_lane/views/$${corner%:*}.log 2>&1 || exit 1; \
-	done
-
-# STATUS REGISTER ECO
-# Release 1.1's top is frozen: make builds its routed database from the tree's own RTL and scripts, and that database
-# must equal layout top_full35's routed DEF byte for byte, on lane views that must equal lane_full25's
-# (flow/mpm/release_1_1.md5). Release 1.2's top is that database with the status register added by
-# flow/mpm/eco_status.tcl, in its own folder, then filled, extracted, reported and streamed out by the flow's own
-# finishing steps. The placed DEF for the floorplan and early checks is the release's, which the ECO keeps.
-ECO_WORK := $(FLOW_BUILD)/mpm_eco
-eco_RESULTS := $(ECO_WORK)/results/asap7/mpm/base
-.PHONY: eco-top base-check
-
-base-check: $(FLOW_BUILD)/mpm/release_checked
-
-$(FLOW_BUILD)/mpm/release_checked: $(top_RESULTS)/6_final.def $(LANE_VIEWS)/mpm_lane.lef flow/mpm/release_1_1.md5
-	cd $(FLOW_BUILD) && md5sum -c $(PROJECT_ROOT)/flow/mpm/release_1_1.md5
-	touch $@
-
-eco-top: $(eco_RESULTS)/6_final.gds
-
-$(eco_RESULTS)/6_final.gds: $(FLOW_BUILD)/mpm/release_checked flow/mpm/eco_status.tcl flow/mpm/config.mk
-	rm -rf $(ECO_WORK)
-	mkdir -p $(eco_RESULTS)
-	cp $(top_RESULTS)/6_final.odb $(eco_RESULTS)/5_4_eco_start.odb
-	cp $(top_RESULTS)/6_final.sdc $(eco_RESULTS)/5_4_eco_start.sdc
-	cp $(top_RESULTS)/6_final.sdc $(eco_RESULTS)/5_route.sdc
-	cp $(FLOW_BUILD)/mpm/placed.def $(ECO_WORK)/placed.def
-	start=$$(date +%s); \
-	$(call orfs,mpm,mpm_eco) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mpm/eco_status.tcl RUN_LOG_NAME_STEM=5_4_eco; \
-	echo "ECO stage: $$(( $$(date +%s) - start )) s" > $(ECO_WORK)/eco_time.txt
-	@test -f $(eco_RESULTS)/5_route.odb || { grep -h "ECO stopped\|Error" $(ECO_WORK)/logs/asap7/mpm/base/5_4_eco.log; exit 1; }
-	$(call orfs,mpm,mpm_eco) do-finish
-	$(call orfs,mpm,mpm_eco) do-gds
-	test -f $@
-
-# ECO PICTURES
-# The spine around the ring node before and after the ECO, with the new cells highlighted.
-ECO_PICTURE_AREA ?= 222 98 252 122
-ECO_PICTURE_CELLS ?= status_* *status_sticky* *drained* drain* *held* held_* hold66* drop_* tap_* scan_in_* scan_out_* \
-    ports_empty middle_empty buffer_empty queues_empty *room_low* load_slew66*
-.PHONY: eco-pictures
-eco-pictures:
-	for stage in before:$(top_RESULTS) after:$(eco_RESULTS); do \
-	    QT_QPA_PLATFORM=offscreen PICTURE_DEF=$${stage#*:}/6_final.def PICTURE_FILE=$(ECO_WORK)/$${stage%%:*}.png \
-	    PICTURE_RESOLUTION=0.01 PICTURE_LAYERS="M2 M3" PICTURE_AREA="$(ECO_PICTURE_AREA)" \
-	    PICTURE_HIGHLIGHT="$(ECO_PICTURE_CELLS)" LANE_LEF=$(LANE_VIEWS)/mpm_lane.lef \
-	        openroad -no_splash -exit $(top_PICTURE) > $(ECO_WORK)/$${stage%%:*}_picture.log 2>&1 || exit 1; \
-	    convert $(ECO_WORK)/$${stage%%:*}.png -resize 700x -colors 32 PNG8:runs/mpm_eco_status_$${stage%%:*}.png; \
-	done
-
-# ECO CHECKS' BAD CASES
-# The ECO stage on the same start with chains allowed no room, with ring_clk's leaves, and with gated leaves only: each
-# must stop the stage with its own message and leave no routed database.
-.PHONY: eco-bad-cases
-eco-bad-cases: $(FLOW_BUILD)/mpm/release_checked
-	for fault in length domain gating; do \
-	    work=$(FLOW_BUILD)/eco_bad/$$fault; \
-	    results=$$work/results/asap7/mpm/base; \
-	    rm -rf $$work; mkdir -p $$results; \
-	    cp $(top_RESULTS)/6_final.odb $$results/5_4_eco_start.odb; \
-	    cp $(top_RESULTS)/6_final.sdc $$results/5_4_eco_start.sdc; \
-	    ECO_FAULT=$$fault $(call orfs,mpm,eco_bad/$$fault) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mpm/eco_status.tcl \
-	        RUN_LOG_NAME_STEM=5_4_eco > /dev/null 2>&1; \
-	    grep -h "^ECO stopped" $$work/logs/asap7/mpm/base/5_4_eco.log; \
-	    case $$fault in \
-	        length) says="no clk chain has room";; domain) says="has root 'ring_clk'";; gating) says="is behind ICG";; \
-	    esac; \
-	    grep -q "^ECO stopped: .*$$says" $$work/logs/asap7/mpm/base/5_4_eco.log && test ! -f $$results/5_route.odb \
-	        || { echo "$$fault: the ECO did not stop on its check"; exit 1; }; \
-	    echo "$$fault: stops as it must"; \
 	done

@@ -2,11 +2,10 @@ SIM_DIR ?= build/sim
 SIM_THREADS ?= 4
 SIM_PERIOD ?= 0.64
 
-# Release 1.2's RTL and bench: the patched copy that the Makefile makes
-SIM_RTL = $(filter $(ECO_SOURCE)/models/% $(ECO_SOURCE)/rtl/%,$(ECO_COPIES))
-SIM_BENCH = $(ECO_SOURCE)/tb/mpm_model_pkg.sv $(ECO_SOURCE)/tb/mpm_tb.sv
+SIM_RTL = $(wildcard models/*.v) $(wildcard rtl/common/*.v) $(wildcard rtl/lane/*.v) $(wildcard rtl/top/*.v)
+SIM_BENCH = tb/mpm_model_pkg.sv tb/mpm_tb.sv
 # runs are named TEST or TEST-SEED
-SIM_RUNS = workload carry stalls latency backpressure toggle ring resets bist bist_backpressure random-1 random-2
+SIM_RUNS = workload carry stalls latency backpressure toggle ring resets bist bist_backpressure revision random-1 random-2
 
 SIM_VERILATOR_FLAGS = --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	-Wno-TIMESCALEMOD --x-initial unique --x-assign unique --top-module mpm_tb
@@ -50,7 +49,7 @@ $(SIM_DIR)/poppy/%.log: $(SIM_DIR)/poppy/files.f FORCE
 sim-poppy: $(SIM_RUNS:%=$(SIM_DIR)/poppy/%.log)
 
 # MODEL ALONE
-$(SIM_DIR)/model/Vmpm_model_tb: $(ECO_SOURCE)/tb/mpm_model_pkg.sv $(ECO_SOURCE)/tb/mpm_model_tb.sv
+$(SIM_DIR)/model/Vmpm_model_tb: tb/mpm_model_pkg.sv tb/mpm_model_tb.sv
 	@mkdir -p $(dir $@)
 	verilator $(SIM_VERILATOR_FLAGS:mpm_tb=mpm_model_tb) -Mdir $(dir $@) $^ > $(SIM_DIR)/model/build.log 2>&1
 

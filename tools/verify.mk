@@ -16,11 +16,10 @@ comma := ,
 # LAST NETLISTS
 # A level's last netlist is the final one where the flow got that far, else one written from its last database.
 # LANE_NETLIST or TOP_NETLIST on make's command line names another.
-# The top's checks take release 1.2's top, the ECO on release 1.1's (eco).
 lane_VERIFY_NETLIST := $(VERIFY_DIR)/netlist/mpm_lane.v
-eco_VERIFY_NETLIST := $(VERIFY_DIR)/netlist/mpm.v
+top_VERIFY_NETLIST := $(VERIFY_DIR)/netlist/mpm.v
 lane_GIVEN_NETLIST = $(LANE_NETLIST)
-eco_GIVEN_NETLIST = $(TOP_NETLIST)
+top_GIVEN_NETLIST = $(TOP_NETLIST)
 
 # last_netlist LEVEL
 define last_netlist
@@ -46,7 +45,7 @@ verify-netlist-lane:
 	$(call last_netlist,lane)
 
 verify-netlist-top:
-	$(call last_netlist,eco)
+	$(call last_netlist,top)
 
 # CELL MODELS
 # The kit has models of its RVT cells only. The LVT and SLVT ones are copies under their own names, without the
@@ -96,7 +95,7 @@ scan-shift-lane: verify-netlist-lane $(VERIFY_CELLS)
 	$(call scan_shift,mpm_lane,0,$(VERIFY_DIR)/scan/lane,$(lane_VERIFY_NETLIST))
 
 scan-shift-top: verify-netlist-lane verify-netlist-top $(VERIFY_CELLS)
-	$(call scan_shift,mpm,1,$(VERIFY_DIR)/scan/top,$(eco_VERIFY_NETLIST) $(lane_VERIFY_NETLIST))
+	$(call scan_shift,mpm,1,$(VERIFY_DIR)/scan/top,$(top_VERIFY_NETLIST) $(lane_VERIFY_NETLIST))
 
 # Two lane netlists that must fail: chains 0 and 1 with crossed inputs, and a chain broken by a tied scan input.
 # Each copy must differ from the netlist by the lines the rule changes, and the shift itself must fail.
@@ -123,8 +122,8 @@ scan-shift-bad-%: verify-netlist-lane $(VERIFY_CELLS)
 RESET_NS = $(shell tr '\n' ' ' < doc/interface.rst | grep -o 'minimum length of each reset[^.]* is [0-9.]* ns' \
     | grep -o '[0-9.]* ns$$' | cut -d ' ' -f 1)
 RESET_DIR := $(VERIFY_DIR)/reset_x
-RESET_RTL = $(filter $(addprefix $(ECO_SOURCE)/,models/% rtl/%),$(ECO_COPIES))
-RESET_BLOCK_RTL = $(filter $(addprefix $(ECO_SOURCE)/,rtl/common/% rtl/top/%),$(ECO_COPIES))
+RESET_RTL = $(wildcard models/*.v rtl/common/*.v rtl/lane/*.v rtl/top/*.v)
+RESET_BLOCK_RTL = $(wildcard rtl/common/*.v rtl/top/*.v)
 
 # reset_x NAME, POPPY, FILES, OTHER TOP
 define reset_x
@@ -138,18 +137,18 @@ define reset_x
 	    $(call sim_pass,$(RESET_DIR)/$(1).log,RESET X PASS)
 endef
 
-reset-x: $(ECO_SOURCE)/applied
+reset-x:
 	$(call reset_x,rtl,$(POPPY_RTL),$(RESET_RTL))
 
 # The block's RTL around the lane netlist, then both netlists.
-reset-x-lane: verify-netlist-lane $(VERIFY_CELLS) $(ECO_SOURCE)/applied
+reset-x-lane: verify-netlist-lane $(VERIFY_CELLS)
 	$(call reset_x,lane,$(POPPY_NETLIST),$(VERIFY_CELLS) $(MACRO_MODELS) $(RESET_BLOCK_RTL) $(lane_VERIFY_NETLIST))
 
 reset-x-top: verify-netlist-lane verify-netlist-top $(VERIFY_CELLS)
-	$(call reset_x,top,$(POPPY_NETLIST),$(VERIFY_CELLS) $(MACRO_MODELS) $(eco_VERIFY_NETLIST) $(lane_VERIFY_NETLIST))
+	$(call reset_x,top,$(POPPY_NETLIST),$(VERIFY_CELLS) $(MACRO_MODELS) $(top_VERIFY_NETLIST) $(lane_VERIFY_NETLIST))
 
 # Lane 2 held out of reset must leave its outputs unknown, and the run must say so.
-reset-x-bad-case: $(ECO_SOURCE)/applied
+reset-x-bad-case:
 	if ( $(call reset_x,fault,$(POPPY_RTL),$(RESET_RTL) tests/cases/reset_x_lane_unreset.sv,--top mpm_reset_x_fault) ); then \
 	    echo "the reset check passed a lane left out of reset"; exit 1; \
 	fi
@@ -164,9 +163,9 @@ reset-x-bad-case: $(ECO_SOURCE)/applied
 # Only exit 0 passes.
 eqcheck_libs = $(slow_libs) $(foreach name,$($(1)_MACROS),$(ASAP7)/lib/NLDM/$(name).lib)
 lane_EQCHECK_CLOCKS := 'clk'
-eco_EQCHECK_CLOCKS := 'clk', 'ring_clk'
+top_EQCHECK_CLOCKS := 'clk', 'ring_clk'
 lane_EQCHECK_RULES :=
-eco_EQCHECK_RULES := control_rule: off
+top_EQCHECK_RULES := control_rule: off
 
 # eqcheck_inputs LEVEL, FOLDER
 define eqcheck_inputs
@@ -212,8 +211,8 @@ equivalence-lane: verify-netlist-lane
 	$(call eqcheck_inputs,lane,$(VERIFY_DIR)/eqcheck/lane)
 	$(call eqcheck_run,$(VERIFY_DIR)/eqcheck/lane)
 
-equivalence-top: verify-netlist-top $(eco_SYNTH)/mpm.v
-	$(call eqcheck_inputs,eco,$(VERIFY_DIR)/eqcheck/top)
+equivalence-top: verify-netlist-top
+	$(call eqcheck_inputs,top,$(VERIFY_DIR)/eqcheck/top)
 	$(call eqcheck_run,$(VERIFY_DIR)/eqcheck/top)
 
 # The lane netlist with the buffer at ring_out_valid made an inverter must be found different: exit 1, not 2.
