@@ -5,28 +5,7 @@ BUILD ?= build
 
 .DEFAULT_GOAL := all
 .PHONY: all layout signoff ci ci-function ci-layout ci-route ci-route-bad-case ci-checks ci-bad-cases ci-early \
-    ci-floorplan ci-floorplan-bad-case clean eco-source
-
-# RELEASE 1.2 SOURCES
-# Release 1.1's RTL and bench are frozen, so that make rebuilds its layout. Release 1.2's changes to them stand as
-# patches in eco/, which make applies to a copy in build/eco. The copy's files are touched after the stamp, so that
-# make takes them as made by it.
-ECO_SOURCE := $(abspath $(or $(BUILD),build))/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_FILES := $(sort $(wildcard models/*.v rtl/common/*.v rtl/lane/*.v rtl/top/*.v tb/*.sv))
-ECO_COPIES := $(addprefix $(ECO_SOURCE)/,$(ECO_FILES))
-
-eco-source: $(ECO_SOURCE)/applied
-
-$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(ECO_FILES)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp --parents $(ECO_FILES) $(ECO_SOURCE)
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch || exit 1; done
-	touch $@
-	touch $(ECO_COPIES)
-
-$(ECO_COPIES): $(ECO_SOURCE)/applied ;
+    ci-floorplan ci-floorplan-bad-case clean
 
 include tools/check.mk
 include tools/flow.mk
@@ -40,17 +19,15 @@ all: layout
 # The bench at both levels, with coverage and mutants. The lane is tested where it stands in the top's bench.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci-function: eco-source
-	signoff run signoff/mpm_eco.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function/mpm_eco
+ci-function:
+	signoff run signoff/mpm.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function/mpm
 	signoff run signoff/mpm_lane.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function/mpm_lane
 
 # LAYOUT
-# Both levels at full size to GDS: the lane with its hand-off views first, then release 1.1's top on those views, and
-# release 1.2's top by the ECO on it.
+# Both levels at full size to GDS: the lane with its hand-off views first, then the top on those views.
 layout:
 	$(MAKE) --no-print-directory views-lane
 	$(MAKE) --no-print-directory final-top
-	$(MAKE) --no-print-directory eco-top
 
 ci-layout: layout
 
@@ -58,7 +35,7 @@ ci-layout: layout
 ci-route:
 	python3 scripts/check_route.py mpm_lane $(BUILD)/mpm_lane/reports/asap7/mpm_lane/base \
 	    $(BUILD)/mpm_lane/logs/asap7/mpm_lane/base signoff/pending
-	python3 scripts/check_route.py mpm $(BUILD)/mpm_eco/reports/asap7/mpm/base $(BUILD)/mpm_eco/logs/asap7/mpm/base \
+	python3 scripts/check_route.py mpm $(BUILD)/mpm/reports/asap7/mpm/base $(BUILD)/mpm/logs/asap7/mpm/base \
 	    signoff/pending
 
 # The check must find misses (exit 1, not 2) in a level with router violations and negative slack.
@@ -69,12 +46,12 @@ ci-route-bad-case:
 # What sign-off does not judge level by level, on the routed design, and each check's bad case, which must miss.
 NETLIST_CHECKS = scan-shift-lane scan-shift-top reset-x reset-x-lane reset-x-top equivalence-lane equivalence-top
 
-ci-checks: check-slvt ci-route $(NETLIST_CHECKS)
+ci-checks: check-slvt ci-route check-spares release-compare $(NETLIST_CHECKS)
 
 ci-bad-cases: check-slvt-bad-case check-ir-sum-bad-case check-flat-timing-bad-case check-flat-timing-scan-bad-case \
     ci-route-bad-case \
     ci-floorplan-bad-case scan-shift-bad-case reset-x-bad-case equivalence-bad-case ir-maps-bad-case \
-    ir-pads-bad-case eco-bad-cases
+    ir-pads-bad-case check-spares-bad-case release-check-bad-case
 
 # SIGN-OFF
 # Both levels rebuilt to GDS with their views, a whole sign-off run of each, the lane first, the checks across both
@@ -84,11 +61,12 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory views-top synth-eco eco-source
+	$(MAKE) --no-print-directory views-top spare-list
 	status=0; \
 	signoff run signoff/mpm_lane.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/mpm_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mpm.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-slvt check-ir-sum check-flat-timing ci-floorplan ci-route check-gds \
+	    check-spares release-compare \
 	    $(NETLIST_CHECKS) \
 	    || status=1; \
 	exit $$status
@@ -110,6 +88,50 @@ ci-floorplan:
 ci-floorplan-bad-case:
 	CHECK_LEVEL=mpm_lane CHECK_DEF=tests/cases/floorplan_bad_lane.def CHECK_CONFIG=tests/cases/floorplan_bad_lane.mk \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl; test $$? -eq 1
+
+# SPARE CELL PICTURES
+# Each routed level with its spare islands highlighted.
+.PHONY: spare-pictures
+spare-pictures:
+	for level in mpm_lane:flow/common/picture.tcl:0.2 mpm:flow/mpm/picture.tcl:0.15; do \
+	    design=$${level%%:*}; rest=$${level#*:}; \
+	    QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$$design/results/asap7/$$design/base/6_final.def \
+	    PICTURE_FILE=$(BUILD)/$$design/spares.png PICTURE_RESOLUTION=$${rest#*:} PICTURE_HIGHLIGHT="spare_*" \
+	    LANE_LEF=$(BUILD)/mpm_lane/views/mpm_lane.lef \
+	        openroad -no_splash -exit $${rest%:*} > $(BUILD)/$$design/spares_picture.log 2>&1 || exit 1; \
+	    convert $(BUILD)/$$design/spares.png -resize 800x800 -colors 32 PNG8:runs/$${design}_spares.png; \
+	done
+
+# RELEASE RECORD
+# Digests of both levels' routed DEF and GDS. A metal-only change starts from a rebuild of the release, which must
+# equal the record, since its metal is drawn for the base that the record names.
+RELEASE_RECORD := flow/release.md5
+RELEASE_BAD := $(BUILD)/release_bad
+.PHONY: release-record release-check release-compare release-check-bad-case
+
+release-record: layout
+	python3 scripts/release_digest.py write $(RELEASE_RECORD) $(BUILD)
+
+release-check: layout
+	$(MAKE) --no-print-directory release-compare
+
+# The build as it stands, without rebuilding
+release-compare:
+	python3 scripts/release_digest.py check $(RELEASE_RECORD) $(BUILD)
+
+# The build with one filler of the top flipped must be found different: exit 1, not 2.
+release-check-bad-case:
+	rm -rf $(RELEASE_BAD)
+	for layout in mpm_lane/results/asap7/mpm_lane/base mpm/results/asap7/mpm/base; do \
+	    mkdir -p $(RELEASE_BAD)/$$layout; \
+	    ln -s $(abspath $(BUILD))/$$layout/6_final.gds $(RELEASE_BAD)/$$layout/6_final.gds; \
+	done
+	ln -s $(abspath $(BUILD))/mpm_lane/results/asap7/mpm_lane/base/6_final.def \
+	    $(RELEASE_BAD)/mpm_lane/results/asap7/mpm_lane/base/6_final.def
+	sed -f tests/cases/release_flipped_cell.sed $(BUILD)/mpm/results/asap7/mpm/base/6_final.def \
+	    > $(RELEASE_BAD)/mpm/results/asap7/mpm/base/6_final.def
+	! cmp -s $(BUILD)/mpm/results/asap7/mpm/base/6_final.def $(RELEASE_BAD)/mpm/results/asap7/mpm/base/6_final.def
+	python3 scripts/release_digest.py check $(RELEASE_RECORD) $(RELEASE_BAD); test $$? -eq 1
 
 clean:
 	rm -rf $(BUILD)/*

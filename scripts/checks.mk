@@ -5,9 +5,9 @@
 # Each check exits with 1 on a miss and 2 when it can't run, and writes to build/checks/.
 CHECKS = $(BUILD)/checks
 LANE_ROUTED ?= $(BUILD)/mpm_lane/results/asap7/mpm_lane/base
-TOP_ROUTED ?= $(BUILD)/mpm_eco/results/asap7/mpm/base
+TOP_ROUTED ?= $(BUILD)/mpm/results/asap7/mpm/base
 LANE_RUN ?= $(BUILD)/signoff/mpm_lane
-TOP_RUN ?= $(BUILD)/signoff/mpm_eco
+TOP_RUN ?= $(BUILD)/signoff/mpm
 
 # SLVT SHARE
 # Each level's routed DEF, or its placed one until it routes
@@ -161,7 +161,7 @@ ir-maps-bad-case:
 # MERGED GDS
 # The block's GDS against the routed DEFs of both levels: the lane's cells and SRAMs, its four placements in the top,
 # and the top's VDD and VSS straps on M7 to M9.
-GDS_BLOCK ?= $(BUILD)/mpm_eco/views/mpm.gds
+GDS_BLOCK ?= $(BUILD)/mpm/views/mpm.gds
 GDS_TOP_DEF ?= $(TOP_ROUTED)/6_final.def
 GDS_LANE_DEF ?= $(LANE_ROUTED)/6_final.def
 
@@ -181,6 +181,60 @@ check-gds-bad-case:
 	for miss in 'mpm_lane holds .* DECAPx6_ASAP7_75t_R' 'u_lane2 should be' 'VDD M8 wire'; do \
 	    grep -q "^MISS: $$miss" $(GDS_BAD)/check.log || { echo "check-gds-bad-case: no miss for $$miss"; exit 1; }; \
 	done
+
+# SPARE CELLS
+# The islands of each level's routed DEF: distance from every logic cell, contents, ties, spare share and the spare
+# flops' clocks and chains. There is no fallback to a placed DEF, so a level that has not routed fails.
+SPARES = $(CHECKS)/spares
+SPARES_LANE_DEF ?= $(LANE_ROUTED)/6_final.def
+SPARES_TOP_DEF ?= $(TOP_ROUTED)/6_final.def
+
+# One level's check: level, DEF and log. A log without the verdict counts as a check that could not run, and the
+# worse status of the two levels is the target's.
+spare_check = \
+	CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LANE_LEF=$(LANE_LEF) CHECK_OUT=$(SPARES) \
+	    openroad -no_splash -exit scripts/check_spares.tcl > $(3) 2>&1; \
+	result=$$?; \
+	if grep -q '^Spare cells of' $(3); then sed -n '/^Spare cells of/,$$p' $(3); else grep '^ERROR' $(3) || tail -3 $(3); fi; \
+	if [ $$result -eq 0 ] && ! grep -q '^SPARE CELL CHECK PASSED' $(3); then result=2; fi; \
+	if [ $$result -gt $$status ]; then status=$$result; fi;
+
+.PHONY: check-spares check-spares-bad-case spare-list
+check-spares:
+	@mkdir -p $(SPARES)
+	@status=0; \
+	$(call spare_check,mpm_lane,$(SPARES_LANE_DEF),$(SPARES)/mpm_lane.log) \
+	$(call spare_check,mpm,$(SPARES_TOP_DEF),$(SPARES)/mpm.log) \
+	exit $$status
+
+# A copy of the lane's routed DEF with island i05 taken out, island i08 without its XOR, a tie-high of island i12
+# over its fanout and a flop of island i15 off its chain must give a miss for each. It reads the routed DEF, so CI
+# runs it after the layout.
+SPARES_BAD = $(CHECKS)/spares_bad
+check-spares-bad-case:
+	@mkdir -p $(SPARES_BAD)
+	sed -f tests/cases/spares_bad_lane.sed $(SPARES_LANE_DEF) > $(SPARES_BAD)/lane.def
+	CHECK_LEVEL=mpm_lane CHECK_DEF=$(SPARES_BAD)/lane.def CHECK_OUT=$(SPARES_BAD) \
+	    openroad -no_splash -exit scripts/check_spares.tcl > $(SPARES_BAD)/check.log 2>&1; \
+	    status=$$?; sed -n '/^Spare cells of/,$$p' $(SPARES_BAD)/check.log; test $$status -eq 1
+	for miss in 'distance: [0-9]* standard cells lie over' 'island i08 lacks xor' \
+	    'tie spare_i12_tiehi0 drives 12 pins, over' 'spare flop spare_i15_flop0 is on no scan chain'; do \
+	    grep -q "^MISS: $$miss" $(SPARES_BAD)/check.log || { echo "check-spares-bad-case: no miss for $$miss"; exit 1; }; \
+	done
+
+# SPARE CELL LISTS
+# The hand-off list of each level's spare cells, from its routed DEF, beside the level's other views
+spare_list = \
+	LIST_LEVEL=$(1) LIST_DEF=$(2) LIST_LANE_LEF=$(LANE_LEF) LIST_CSV=$(3) \
+	    openroad -no_splash -exit scripts/spare_list.tcl > $(SPARES)/list_$(1).log 2>&1 \
+	    || { status=$$?; grep -E '^(ERROR|SPARE LIST)' $(SPARES)/list_$(1).log || tail -3 $(SPARES)/list_$(1).log; \
+	    exit $$status; }; \
+	grep '^Spare list of' $(SPARES)/list_$(1).log
+
+spare-list:
+	@mkdir -p $(SPARES) $(BUILD)/mpm_lane/views $(BUILD)/mpm/views
+	@$(call spare_list,mpm_lane,$(SPARES_LANE_DEF),$(BUILD)/mpm_lane/views/mpm_lane_spares.csv)
+	@$(call spare_list,mpm,$(SPARES_TOP_DEF),$(BUILD)/mpm/views/mpm_spares.csv)
 
 # LAYOUT PICTURE
 # The merged GDS with the partitions' cells, SRAMs and M4 wiring. It is drawn at three times the final width and

@@ -23,5 +23,10 @@ gui::show {
         gui::set_display_controls "Nets/*" visible true
         gui::set_display_controls "Instances/Physical/*" visible false
     }
+    # Cells whose names fit a pattern are highlighted
+    foreach pattern [expr {[info exists ::env(PICTURE_HIGHLIGHT)] ? $::env(PICTURE_HIGHLIGHT) : {}}] {
+        gui::set_display_controls "Instances/Physical/*" visible false
+        select -type Inst -name $pattern -highlight 0
+    }
     save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
 } false

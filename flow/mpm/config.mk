@@ -33,10 +33,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # spine is 80 um at an aspect of 1.2:1, and the channel is at most 12 um. The rule SRAMs face each other across a
 # 15 um merge channel. Halos of 2 um keep cells off every macro's edge.
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
+export SPARE_REVISION_CELLS = *u_revision*
 export SPINE_WIDTH = 80
 export LANE_CHANNEL = 12
 export RULE_CHANNEL = 15
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/revision_cells.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -52,6 +54,12 @@ export MAX_ROUTING_LAYER = M7
 # Port buffers would stand in the spine, a partition's width from the west ports.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.45
+# Spare cell islands as in the lane, with one first beside the match output buffer, where the last change went. The
+# revision register's tie pairs are fixed beside the ring node's read multiplexer.
+export SPARE_PITCH = 28
+export SPARE_REACH = 30
+export SPARE_TIE_FANOUT = 10
+export SPARE_ANCHORS = u_out_buffer.*
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/placed_repair.tcl
 
@@ -104,7 +112,9 @@ export ROUTE_ECO_TCL = $(LEVEL_DIR)/port_eco.tcl
 # on to 12 ps on every path, and to 25 ps on the paths from the lane ports.
 export ECO_SETUP_MARGIN = 12
 export ECO_PORT_MARGINS = lane_* 25
-export ECO_HOLD_MARGIN = 3
+# Hold through a swapped cell keeps 8 ps at the fast corner in the flow's timing. With 3 ps, match_ready to the output
+# buffer held +3.3 ps here and missed by 0.2 ps in sign-off (layout top_s13a), against a goal of +3.4 ps.
+export ECO_HOLD_MARGIN = 8
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl

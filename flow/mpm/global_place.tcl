@@ -1,3 +1,4 @@
+source $::env(PROJECT_ROOT)/flow/common/spare_cells.tcl
 source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
 # Lift the placement fences (see floorplan.tcl)

@@ -24,13 +24,13 @@ gui::show {
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
   }
-  # A window of the die in microns, with the cells whose names fit a pattern highlighted
+  # A window of the die in microns, and the cells whose names fit a pattern highlighted
   set area {}
   if {[info exists ::env(PICTURE_AREA)]} {
     set area [list -area $::env(PICTURE_AREA)]
-    foreach pattern [expr {[info exists ::env(PICTURE_HIGHLIGHT)] ? $::env(PICTURE_HIGHLIGHT) : {}}] {
-      select -type Inst -name $pattern -highlight 0
-    }
+  }
+  foreach pattern [expr {[info exists ::env(PICTURE_HIGHLIGHT)] ? $::env(PICTURE_HIGHLIGHT) : {}}] {
+    select -type Inst -name $pattern -highlight 0
   }
   save_image {*}$area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
 } false

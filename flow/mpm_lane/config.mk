@@ -52,7 +52,13 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.64
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+# Spare cell islands stand on a checkerboard of 28 um, so that no logic cell lies farther than 30 um (Manhattan) from
+# one, and go in before the scan chains are stitched.
+export SPARE_PITCH = 28
+export SPARE_REACH = 30
+export SPARE_TIE_FANOUT = 10
+export SPARE_ANCHORS =
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/placed_repair.tcl
 
 # CLOCK TREE
