@@ -76,6 +76,11 @@ export POST_CTS_TCL = $(COMMON_DIR)/clock_tree_built.tcl
 export CLOCK_BUFFER_PADDING = BUFx24_ASAP7_75t_L 15
 export CLOCK_BUFFER_ON_STRAPS = BUFx24_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
+# The repairs keep 10 ps of setup in hand. Without it they stopped 10.4 ps short on the rank stage at global route,
+# the route ECO's threshold swaps left +5.2 ps, and sign-off read +8.1 ps at SS against release 1.3's goal of +11.5
+# (layout lane_s13b). With it the global route ended at +0.6 ps over the margin and the routed lane at +10.1 ps
+# (lane_s13x). A higher price of area in the repairs alone changed nothing.
+export SETUP_SLACK_MARGIN = 10
 # A port's own buffer stands within 10 um of its pin, so that the top sees a strong driver at each output pin.
 export PORT_BUFFER_REACH = 10
 
