@@ -110,11 +110,16 @@ export ROUTE_ECO_TCL = $(LEVEL_DIR)/port_eco.tcl
 # The flow's extraction reads the west inputs' port wires, which cross a partition on M6, faster than sign-off's:
 # lane_data[98] met setup by 17 ps here and missed by 3.2 ps in sign-off (layout top_full17). The swaps therefore go
 # on to 12 ps on every path, and to 25 ps on the paths from the lane ports.
+# match_ready reaches 64 output buffer registers, each through its own select gate, and the rounds that mend one end
+# each left the worst at +7.3 ps when the stock 20 rounds ran out, which sign-off read as +9.7 ps at SS against
+# release 1.3's goal of +16.9 (layout top_s13e). Its paths get the lane ports' margin and up to 100 rounds.
 export ECO_SETUP_MARGIN = 12
-export ECO_PORT_MARGINS = lane_* 25
-# Hold through a swapped cell keeps 8 ps at the fast corner in the flow's timing. With 3 ps, match_ready to the output
-# buffer held +3.3 ps here and missed by 0.2 ps in sign-off (layout top_s13a), against a goal of +3.4 ps.
-export ECO_HOLD_MARGIN = 8
+export ECO_PORT_MARGINS = lane_* 25 match_ready 25
+export ECO_ROUNDS = 100
+# Hold through a swapped cell keeps 7 ps at the fast corner in the flow's timing. With 3 ps, match_ready to the output
+# buffer held +3.3 ps here and missed by 0.2 ps in sign-off (layout top_s13a), so sign-off reads hold about 3.5 ps
+# below the flow there, and 7 ps keeps release 1.3's goal of +3.4 ps.
+export ECO_HOLD_MARGIN = 7
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
