@@ -18,6 +18,12 @@ an ECO on the routed top (the Llanberis-MPM plan, Late change after release
 sections of existing runs, since sign-off allows twelve, and the ECO's own
 figures are in runs/mpm_eco_status.rst.
 
+Rows DR-29 to DR-32 come from a review of release 1.3, a full build with
+spare cells and a revision register for later metal-only changes (the
+Llanberis-MPM plan, Release 1.3), given only the requirements and the whole
+plan. They stay open until their runs are recorded in runs/spare_cells.rst
+and runs/make_signoff.rst.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 34 14 6
@@ -336,3 +342,65 @@ figures are in runs/mpm_eco_status.rst.
        every chain of the ECO'd top (``make scan-shift-top``, 224 chains, 235
        to 300 flops); the chain report in runs/mpm_eco_status.rst
      - closed
+   * - DR-29
+     - The island grid skipped the channels. The output buffer and its
+       output-held event register stand at the east end of the channel
+       between ``u_lane2`` and ``u_lane3``, a partition's width from the
+       spine's islands, and the partition's confirm channels (15 um wide
+       between the literal SRAM pairs) hold the read capture flops and the
+       compares with no island in them. A metal-only fix at the output port
+       or in a confirm slot would have no spare within reach, and the top
+       cannot use a partition's islands.
+     - high
+     - Islands cover every area that holds standard cells, channels
+       included, with islands along both confirm channels and one beside the
+       output buffer. The distance is measured over every standard cell. The
+       output-held event register, now synthesized, is kept beside the output
+       buffer.
+     - the largest distance from a standard cell to an island at both levels
+       (``scripts/check_spares.tcl``, ``make check-spares``), and its bad case
+       with an island removed seen to fail (``make check-spares-bad-case``)
+     - open, see runs/spare_cells.rst and runs/make_signoff.rst
+   * - DR-30
+     - No routed database or GDS is committed, so a later metal-only change
+       starts from a rebuild. A tool version or thread count that moves one
+       cell by a site gives metal drawn for a base that the wafers do not
+       have, and a frozen check against the rebuilt start alone cannot see
+       it.
+     - high
+     - ``flow/release.md5`` keeps checksums of the routed DEF and GDS of both
+       levels (``make release-record``), with the GDS timestamps left out,
+       and ``tools/README.rst`` keeps the tool versions and the pinned thread
+       count. ``make release-check`` rebuilds the layout, compares it and
+       stops on any difference. The metal-only change's frozen check keeps
+       the base layers.
+     - ``make release-check`` on a clean checkout reproducing
+       ``flow/release.md5``, and the same check on an altered start seen to
+       fail
+     - open, see runs/spare_cells.rst and runs/make_signoff.rst
+   * - DR-31
+     - Spare flops left out of the scan chains break full scan and go
+       untested, and a later use would have to cut into a chain that may
+       have no room.
+     - medium
+     - The islands are placed before scan stitching. The spare flops are
+       stitched into the nearest chains of their clock, with SE on
+       ``scan_en`` and D tied low, and count against the 300-flop limit. A
+       later use rewires only D and the functional loads of QN.
+     - the chain report of the scan stitching, and the scan shift simulation
+       through every chain with the spare flops in them (``make
+       scan-shift-lane scan-shift-top``)
+     - open, see runs/spare_cells.rst and runs/make_signoff.rst
+   * - DR-32
+     - A fix at the ring crossing needs a ``ring_clk`` flop, for example to
+       hold the input FIFO's write for one more ring cycle after the
+       ring-clock copy of ``rst_n`` is released. A ``clk`` spare moved to a
+       ``ring_clk`` leaf would be unbalanced and in a chain of the wrong
+       clock.
+     - medium
+     - Islands within 30 um of the ring node's ``ring_clk`` logic hold two
+       more spare flops on ``ring_clk`` leaves, stitched into ``ring_clk``
+       chains.
+     - the spare cell list (``make spare-list``), which gives each of these
+       flops with its clock leaf and chain
+     - open, see runs/spare_cells.rst and runs/make_signoff.rst

@@ -29,6 +29,14 @@ its counts and its figures are in runs/mpm_eco_status.rst (layout
 of ``top_eco1`` reads the top's worst setup and hold no worse than release
 1.1's.
 
+Release 1.3 is a full build of both levels from synthesis, with the status
+register in the RTL, spare cells at both levels and a revision register at
+the top, so that a later change can be made in metal alone (see Metal-only
+changes). The ports, pins, outline, power grid and partitions do not change.
+Its views come from ``build/mpm_lane/views/`` and ``build/mpm/views/``, and
+its figures are recorded in runs/make_signoff.rst and runs/spare_cells.rst.
+Until they are, the figures in these notes are those of releases 1.1 and 1.2.
+
 Outline and layers
 ------------------
 
@@ -444,12 +452,72 @@ the register reads ``0x10F``, because each lane queue starts with its room
 signal low, so software writes ``0x0F`` before it relies on bits 0 to 3. The
 Llanberis-MPM interface, Top status, gives the timing of each bit.
 
+The top's control register 3 holds the block's revision. A read is op 2 to
+hop 4 (hop 9 for the second copy), table 3, index 3, and its answer returns
+in ``data``:
+
+============  ===================  ==============================
+Bits          Field                Release 1.3
+============  ===================  ==============================
+``[7:4]``     major number         1
+``[3:0]``     minor number         3
+``[31:8]``    none                 0
+============  ===================  ==============================
+
+Release 1.3 reads ``0x13``, and releases 1.1 and 1.2 read 0. A write does
+nothing, and no reset, BIST or mode changes the value. It can be read at any
+time after the core reset ends. The revision covers the whole block, and a
+metal-only change to the partitions or the top raises the minor number.
+
 To reload the tables while traffic is stopped, software stops the lane inputs,
 reads each lane's register 2 until its busy bit reads 0, reads the top's
 register 2 until top drained reads 1, and then writes the tables as above.
 Top drained covers the top alone, so the lanes must be read first. The
 Llanberis-MPM interface, Reloading the tables, gives the procedure and shows
 that the order leaves no record behind.
+
+Metal-only changes
+------------------
+
+Release 1.3 carries spare cells in the base layers of both levels, in islands
+about 30 um apart over every area that holds standard cells, the channels
+included (the Llanberis-MPM plan, Release 1.3). ``make views`` writes a list
+of them for each level:
+
+- ``build/mpm_lane/views/mpm_lane_spares.csv``, the partition's spares in its
+  own coordinates. Each of the four partitions holds them, placed and
+  oriented as the partition is (the Llanberis-MPM plan, Floorplan).
+- ``build/mpm/views/mpm_spares.csv``, the top's spares in the spine and the
+  channel between the north and south partitions.
+
+=================  ==========================================================
+Column             Content
+=================  ==========================================================
+``island``         the island that holds the cell
+``instance``       instance name, ``spare_<island>_<role>``
+``master``         the kit's cell
+``x``, ``y``       placed position in um, in the level's coordinates
+``orientation``    placed orientation
+``clock``          ``clk`` or ``ring_clk`` for a flop, empty otherwise
+``chain``          the scan chain that holds a flop, empty otherwise
+=================  ==========================================================
+
+Spare gates have their inputs tied and their outputs open. Spare flops have D
+tied low and sit in the scan chains of their clock. Using one rewires only
+its D and the functional loads of QN and leaves the chain as it is.
+
+A metal-only respin starts from the release:
+
+#. Check out the release commit.
+#. Run ``make release-check``. It rebuilds the layout of both levels with
+   the tool versions and the thread count given in ``tools/README.rst``,
+   compares the routed DEF and GDS of both levels with ``flow/release.md5``,
+   and stops on any difference. A base that differs is not the one the masks
+   were made from, so no change is drawn on it.
+#. Make the metal-only change on the rebuilt layout, with the spares from the
+   lists above, and raise the revision's minor number. Its frozen check
+   allows no cell added, removed, resized or moved and no change to the
+   fill.
 
 Known limits
 ------------

@@ -766,3 +766,164 @@ release's own ``match_ready`` paths do, so its cells and hold buffers are
 SLVT, whose delay grows less from FF to SS. In RVT cells it could not hold
 both margins. The counts, margins, chain lengths and port paths of the run
 are recorded in runs/mpm_eco_status.rst.
+
+Release 1.3
+-----------
+
+Release 1.2 put its new cells into free sites of the routed top, which changed
+the base layers as well as the metal. Once a block's masks are made, a change
+to it must be metal-only, and that needs spare cells that are already in the
+base and a revision number that metal alone can change. Release 1.3 is
+therefore a full build of both levels from synthesis. The status register
+becomes part of the RTL and the bench, both levels gain islands of spare cells,
+and the top gains a revision register. The function, ports, pins, outline,
+power grid and partitions are otherwise those of release 1.2.
+
+Release 1.2's RTL and bench patches are applied to ``rtl/`` and ``tb/``, and
+its ECO stage and base checksums leave the tree. Release 1.2 is rebuilt from
+its own commit (``9f8a0ff``), as release 1.1 is. The output-held event
+register is now synthesized with the rest of the top, and the floorplan keeps
+it beside the output buffer with the buffer's cells.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+Control register 3 of the top (table 3), which read 0 up to release 1.2, now
+holds the block's revision (the Llanberis-MPM interface, Top tables):
+
+============  =====  =============
+Bits          Value  Field
+============  =====  =============
+``[7:4]``     1      major number
+``[3:0]``     3      minor number
+``[31:8]``    0      none
+============  =====  =============
+
+Release 1.3 reads ``8'h13``. A write does nothing, and no reset, BIST or mode
+changes the value.
+
+Each bit comes from a pair of tie cells, one TIEHI and one TIELO, inside the
+wrapper ``mpm_revision_bit``, which joins the bit to the cell that gives its
+value. The wrapper keeps both cells through synthesis, as the clock gate and
+SRAM wrappers keep theirs. The eight pairs stand side by side in the spine
+beside the ring node's read multiplexer. A metal-only change moves a bit's net
+to the other cell of its pair and raises the minor number. Going from
+``8'h13`` to ``8'h14`` moves bits 0 to 2, for example. The revision covers the
+whole block, and a metal-only change to the partition raises it too. The bench
+reads ``8'h13``, and the equivalence checker proves the tie cells equal to the
+RTL's constant.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level has islands of spare cells so that no standard cell lies more than
+30 um (Manhattan) from one. The islands stand on a checkerboard lattice: points
+28 um apart in rows and columns, every other one taken. Every point of the core
+is then within 28 um of a lattice point, which leaves 2 um for moving an island
+onto free sites. The lattice covers every row that lies within 30 um of the
+level's logic, channels included, and skips only macros and their halos. A
+lattice point deep inside a macro is dropped, and any row area still out of
+reach gets an island of its own. The rows around the logic are covered, and
+not only the cells that global placement gives, because repair and the clock
+tree add cells later in the same rows. The grid reaches into the channels
+because the top cannot use a partition's islands:
+
+- In the partition, both confirm channels hold islands, where the read
+  capture flops and the compares stand, besides the open area. That makes
+  about 25 islands.
+- At the top, the spine and the channel between the north and south
+  partitions hold islands wherever the top has cells, about 35 in all, with one
+  placed first beside the output buffer at the east end, between ``u_lane2``
+  and ``u_lane3``. The checkerboard puts more islands into the narrow spine
+  and channel than their area alone would need, so the top's spare share is
+  about twice the partition's.
+
+An island contains:
+
+=================================  ======================  =================================
+Cells                              Count                   Use
+=================================  ======================  =================================
+mux-D scan flop, the design's own  2                       a new register
+NAND2x1, NOR2x1, AND2x2, OR2x2     2 each                  logic
+INVx1                              2                       logic, polarity
+AOI22x1, OAI22x1                   1 each                  logic
+XOR2x1                             1                       compare, parity
+BUFx2, BUFx4                       1 each                  slew and setup repair, hold delay
+tie-low and tie-high               as the fanout limit     the island's tied inputs
+                                   needs, at least 1 each
+=================================  ======================  =================================
+
+An island ties 32 pins (30 gate inputs and the two flops' D pins). The inputs
+of the NAND2, AND2 and AOI22 cells are tied high and all others low, 12 and 20
+pins, so that at the tie fanout limit of 10 pins an island holds two tie-high
+and two tie-low cells, and a third tie-low where it has ring_clk flops.
+
+- Every gate input is tied, and every gate output is left open. The gates are
+  dont_touch, so that repair neither removes nor resizes them.
+- The spare flops are left free, because the tree builder stops at a
+  dont_touch flop. Their clock pins join ``clk`` before clock tree synthesis,
+  so each sits on an ungated ``clk`` leaf that the tree balances. D is tied
+  low and SE is on ``scan_en``.
+- The spare flops are stitched into the nearest chains of their clock, in the
+  same location order as every other flop. They are shifted in test and count
+  against the 300-flop limit.
+- Islands within 30 um of the ring node's ``ring_clk`` logic hold two more
+  flops each, on ``ring_clk`` leaves and stitched into ``ring_clk`` chains, so
+  that a fix at the ring crossing can be metal-only too.
+- The islands are placed after global placement and before detailed placement
+  and scan stitching, and are fixed. Instances are named
+  ``spare_<island>_<role>``.
+
+Spare cells are counted apart from the function's cells. The equivalence
+checker and sign-off's equivalence and RTL checks see the spare flops as
+registers that no output observes. ``make check-spares``
+(``scripts/check_spares.tcl``) measures at both levels the largest distance
+from any standard cell to the nearest island, channel cells included, and
+counts the islands' contents, the spare share of cells and area and each tie
+cell's fanout. ``make spare-list`` lists every spare with its island and, for
+a flop, its clock leaf and chain. The figures are recorded in
+runs/spare_cells.rst.
+
+A metal-only change takes the spares nearest to where it needs them:
+
+- A gate's inputs are moved from the tie nets to their signals, and its output
+  is joined to its loads. The tie nets are dont_touch like the gates, so the
+  change clears that mark on the nets and cells it rewires.
+- A flop has only its D and the functional loads of QN rewired. Its clock, SE
+  and scan connections stay, and so does the chain.
+- The revision's minor number is raised as above.
+
+Release record
+~~~~~~~~~~~~~~
+
+No routed database or GDS is committed, so a metal-only change starts from a
+rebuild of the release. Its metal is only good on the base that was released,
+and a tool version or thread count that moves one cell by a site gives a
+different base. The release therefore records what it built:
+
+- ``flow/release.md5`` holds checksums of the routed DEF and the GDS of both
+  levels, written by ``make release-record``. The GDS digests leave out the
+  stream's timestamps, which change with every write.
+- ``tools/README.rst`` keeps the tool versions and the pinned thread count.
+- ``make release-check`` rebuilds the layout of both levels, compares it with
+  ``flow/release.md5`` and stops on any difference.
+- The metal-only change's frozen check keeps the base layers. No cell is
+  added, removed, resized or moved, and the fill is unchanged. Timing repair
+  in such a change works only with spare cells and wires.
+
+Margins
+~~~~~~~
+
+Both levels are closed again from synthesis, and every target holds as in
+release 1.2. Setup at SS may be at most 2 ps worse than release 1.2's, and
+hold at FF must keep at least +3.4 ps at both levels:
+
+=========  ===========  ==========
+Level      Setup at SS  Hold at FF
+=========  ===========  ==========
+Partition  +11.5 ps     +3.4 ps
+Top        +16.9 ps     +3.4 ps
+=========  ===========  ==========
+
+Flat timing, the IR sum, skew and every other check must pass at both levels.
+The release's figures are recorded in runs/make_signoff.rst.
