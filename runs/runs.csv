@@ -80,3 +80,13 @@ lane_full24,mpm_lane,final,-0.0123,-0.1283,0.0040,,0,,"lane_full23 with the cloc
 lane_full25,mpm_lane,final,0.0082,0,0.0040,,0,,"lane_full23 with only the tree's BUFx24 padded by 15 sites and 107 of 129 centred on their nearest M5 pair; worst hold u_filter.count_candidates[416] into [436]; release 1.1: rebuilt byte for byte by make signoff from a clean checkout of 219e252; sign-off runs lane_whole26 (--record) and lane_whole27 (--release on 9b81051), SIGNOFF PASS, setup +13.5 ps, hold +3.5 ps, IR 0.44% / 0.49%"
 top_full35,mpm,final,0.0116,0,0.0072,,0,,"on lane_full25's views, with the scan enable stage and the clock buffer padding (BUFx24, BUFx12f, BUFx8) and the M5 pairs at the rule SRAMs' row ends; sign-off timing run: setup +18.9 ps, hold +5.4 ps, electrical pass (lane_full25's: +13.5 ps, +3.5 ps, pass); an earlier start on lane_full24 was stopped in the tree stage; release 1.1: rebuilt byte for byte by make signoff from a clean checkout of 219e252; sign-off runs top_whole21 (--record) and top_whole22 (--release on 9b81051), SIGNOFF PASS, setup +18.9 ps, hold +5.4 ps, IR 0.49% / 0.46%; flat timing passes all six sessions (setup +11.0 ps at SS, hold +3.5 ps at FF, scan ports +53.9 ps); make ir-pads 1.41% / 1.28% (est.)"
 top_eco1,mpm,eco,0.0105,0,0.0079,,0,,"release 1.2: the status register ECO (flow/mpm/eco_status.tcl) on top_full35 rebuilt byte for byte from the tree; 99 cells and 13 scan flops added by query, 16 by the repair, none of the release moved or resized; ECO stage 25 s; sign-off run top_whole23 (make signoff on 2f893d3), SIGNOFF PASS with frozen: setup +18.9 ps, hold +6.6 ps, IR 0.50% / 0.47%; runs/mpm_eco_status.rst"
+lane_s13a,mpm_lane,final,0.0104,0,0.0085,,0,,"release 1.3 start: status register in the RTL, 28 spare islands over the logic cells of global placement; sign-off partial run lane_a: setup +12.9 ps, hold +5.5 ps, structure, equiv, rtl, routing, grid, electrical pass; runs/mpm_release_1_3.rst"
+top_s13a,mpm,final,0.0139,0,0.0033,,0,,"on lane_s13a's views, revision pairs kept from the tie repair, 31 islands, port ECO hold margin 3 ps; sign-off partial run top_a: setup +22.4 ps, hold -0.2 ps (match_ready to u_out_buffer.head_data[16]); spare check: 46 cells added by repair 30.1 to 36.4 um from any island"
+lane_s13b,mpm_lane,final,0.0052,0,0.0088,,0,,"islands over every row bin within 30 um of the logic, 25 islands; global route repair stopped 10.4 ps short on the rank stage; sign-off partial run lane_b: setup +8.1 ps against the goal of +11.5, hold +9.0 ps; not kept"
+top_s13b,mpm,final,0.0194,0,0.0075,,0,,"on lane_s13b's views, 34 islands, port ECO hold margin 8 ps; sign-off partial run top_b: setup +18.2 ps, hold +10.5 ps; both levels' spare checks pass"
+lane_s13c,mpm_lane,final,0.0052,0,0.0088,,0,,"lane_s13b with a higher price of area in the repairs: the same result; not kept"
+lane_s13x,mpm_lane,final,0.0101,0,0.0052,,0,,"release 1.3's lane: repairs keep 10 ps of setup (SETUP_SLACK_MARGIN); global route ended 0.6 ps over the margin; sign-off partial run lane_x: setup +17.4 ps, hold +5.1 ps; rebuilt in another folder to the same DEF and GDS digest; 25 islands, 525 spare cells"
+top_s13e,mpm,final,0.0073,0,0.0055,,0,,"on lane_s13x's views, port ECO hold margin 8 ps, 20 rounds; sign-off partial run top_e: setup +9.7 ps against the goal of +16.9, hold +6.6 ps; worst match_ready into u_out_buffer.head_data[2]"
+top_s13f,mpm,final,0.0073,0,0.0055,,0,,"top_s13e with up to 100 ECO rounds and match_ready paths kept to 25 ps: 34 swaps, then none keeps hold; sign-off partial run top_f: +9.7 ps, +6.6 ps"
+top_s13g,mpm,final,0.0073,0,0.0055,,0,,"release 1.3's top: top_s13f with the port ECO's hold margin at 7 ps, the same flow result; 34 islands, 744 spare cells, 8 revision pairs; its setup goal stays open (signoff/pending)"
+top_s13y,mpm,final,-0.0211,,0.0148,,1,,"top_s13g with the top's 275 clock gates made LVT after the floorplan, so that gated branches scale with the LVT tree between corners; route ended at -21.1 ps with one router violation; not kept"
