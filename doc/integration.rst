@@ -35,7 +35,8 @@ the top, so that a later change can be made in metal alone (see Metal-only
 changes). The ports, pins, outline, power grid and partitions do not change.
 Its views come from ``build/mpm_lane/views/`` and ``build/mpm/views/``, and
 its figures are recorded in runs/make_signoff.rst and runs/spare_cells.rst.
-Until they are, the figures in these notes are those of releases 1.1 and 1.2.
+Figures elsewhere in these notes that name an earlier run are those of
+releases 1.1 and 1.2.
 
 Outline and layers
 ------------------
@@ -490,17 +491,20 @@ of them for each level:
 - ``build/mpm/views/mpm_spares.csv``, the top's spares in the spine and the
   channel between the north and south partitions.
 
-=================  ==========================================================
-Column             Content
-=================  ==========================================================
-``island``         the island that holds the cell
-``instance``       instance name, ``spare_<island>_<role>``
-``master``         the kit's cell
-``x``, ``y``       placed position in um, in the level's coordinates
-``orientation``    placed orientation
-``clock``          ``clk`` or ``ring_clk`` for a flop, empty otherwise
-``chain``          the scan chain that holds a flop, empty otherwise
-=================  ==========================================================
+====================  ==========================================================
+Column                Content
+====================  ==========================================================
+``island``            the island that holds the cell
+``instance``          instance name, ``spare_<island>_<role>``
+``master``            the kit's cell
+``x_um``, ``y_um``    placed position in um, in the level's coordinates
+``orientation``       placed orientation
+``clock_net``         a flop's clock leaf net, empty otherwise
+``clock_root``        ``clk`` or ``ring_clk`` for a flop, empty otherwise
+``chain``             the scan chain that holds a flop, empty otherwise
+``position``          the flop's place in its chain, from the scan input
+``tie_net``           a tie cell's net, empty otherwise
+====================  ==========================================================
 
 Spare gates have their inputs tied and their outputs open. Spare flops have D
 tied low and sit in the scan chains of their clock. Using one rewires only

@@ -76,7 +76,7 @@ top_s13e      on lane_s13x, 8 ps of hold     +7.3 / +5.5 ps   +9.7 / +6.6 ps
 top_s13f      100 rounds, match_ready to     +7.3 / +5.5 ps   +9.7 / +6.6 ps
               25 ps
 top_s13g      7 ps of hold                   +7.3 / +5.5 ps   as top_s13f
-top_s13y      top_s13g with LVT clock gates  -21.1 / +14.8 ps not run
+top_s13y      top_s13g with LVT clock gates  -21.1 / +14.8    not run
 ============  =============================  ===============  ===============
 
 The goal is +16.9 ps setup and +3.4 ps hold. ``top_s13a`` missed hold by
