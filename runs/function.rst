@@ -257,3 +257,60 @@ into patches (``fn_eco_top``), the draw took ``top_drained`` stuck at 1, and the
 Room low and record dropped are judged exactly only in the directed sections.
 The model's crossing of 19 edges is the RTL's, which the specification leaves
 open. Not run: gate-level simulation and the lane level.
+
+Revision register
+-----------------
+
+Release 1.3's bench reads the top's control register 3 in the ``revision``
+run, and in sign-off, which takes twelve runs at most, as ``resets
++revision``. It expects ``8'h13`` in ``[7:0]`` and 0 above, in the first ring
+slot after each reset ends (``rst_n`` alone, ``ring_rst_n`` alone, both),
+after a write of each of four values (all ones, all zeros, the complement of
+the revision, a random word), during and after lane BIST and during and after
+the top's BIST: 12 reads in all, each compared in the cycle it executes. In
+both simulators the run prints ``revision: 12 reads of register 3 checked
+against 13`` and passes.
+
+Release 1.2's bench (commit ``9f8a0ff``, its patches applied by ``make
+eco-source``) and this tree's were run side by side, ``make bench`` in a clone
+of each of ``9f8a0ff`` and ``71f2764``. Every line of all twelve earlier runs is
+the same in both simulators; only Verilator's closing lines, which give the
+bench's path and the wall time, differ.
+
+The run was seen to fail on copies of the ring node with a fault each, made by
+the sed scripts in ``tests/cases/`` and run in Verilator:
+
+==========================================  ============================================
+Fault (``tests/cases/``)                    Result of ``+test=revision``
+==========================================  ============================================
+one bit not moved, ``8'h12``                fails at every read, the first after
+(``revision_fault_minor.sed``)              the first reset
+register 3 reads 0 while BIST is busy       fails during the top's BIST; lane BIST
+(``revision_fault_bist.sed``)               does not reach the top's busy bit
+a write replaces the revision               fails after each write and at the
+(``revision_fault_write.sed``)              reads that follow
+reads 0 until read once after ``rst_n``     fails after the first reset, after
+(``revision_fault_reset.sed``)              ``rst_n`` alone and after both, not
+                                            after ``ring_rst_n`` alone
+==========================================  ============================================
+
+These scripts are not run in CI. Sign-off's figures for release 1.3, from the
+whole runs of ``make signoff`` (runs/make_signoff.rst):
+
+==========================  =====================  =====================
+Figure                      Partition              Top
+==========================  =====================  =====================
+Bench                       12 of 12 runs pass             12 of 12 runs pass
+Coverage, lines / branch    100% / 100%               100% / 99.7%
+Mutants, all / control      30 of 30 / 18 of 20               30 of 30 / 19 of 20
+==========================  =====================  =====================
+
+The partition's figures are ``lane_whole30``'s (545 of 545 lines, 198 of
+198 branches) and the top's ``top_whole25``'s (832 of 832 lines, 337 of 338
+branches, the one left being the reset synchronizer's ``test_mode`` arm, and
+one more control mutant proved equal). Release 1.2's figures were lane
+100% / 100% and 100% / 90%, top 100% / 99.7% and 100% / 95% (``lane_whole28``,
+``top_whole23``), so none fell. The survivors are the three equivalent BIST
+mutants above: ``mpm_bist_march`` lines 101 and 43 in the partition, line 97
+at the top. Not tested: a change of
+``bist_mode`` or of the scan mode around a revision read.
