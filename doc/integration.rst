@@ -8,42 +8,36 @@ ring. Ports, tables and ring words are specified in the Llanberis-MPM
 interface, and the structure, floorplan, clocks and power grid in the
 Llanberis-MPM plan.
 
-The views and every figure read from them come from release 1.1, commit
-``9b81051``: a build of a clean checkout of commit ``219e252``, whose design
-files the release keeps unchanged, recorded as layouts ``lane_full25`` (the
-partition) and ``top_full35`` (the block). Its whole sign-off runs
-``lane_whole26`` and ``top_whole21`` and the release runs ``lane_whole27``
-and ``top_whole22`` all read SIGNOFF PASS (runs/make_signoff.rst). Figures
-marked (est.) rest on the kit's typical-only SRAM models or on the
-specification's estimated SRAM loads.
+These notes are those of release 1.3 (runs/make_signoff.rst), a full build of
+both levels from synthesis. Compared with release 1.2, it adds the status
+register to the RTL, islands of spare cells to both levels and a revision
+register to the top, so that a later change can be made in metal alone (see
+Metal-only changes). The ports, pins, outline, power grid and partitions are
+meant to be those of release 1.2, and the sections below say where the build
+was compared with them.
 
-Release 1.2 changes only the top. It adds a status register to the top's
-control registers, made as an ECO on release 1.1's routed top, so that the
-ports, the pins and their order, the outline and every placed cell of
-``top_full35`` stay as they are, and the partition and its views are those of
-``lane_full25`` unchanged. The change's 13 new flops join six of the top's
-``clk`` chains, which now hold 294 to 300 flops and keep their ends. The run,
-its counts and its figures are in runs/mpm_eco_status.rst (layout
-``top_eco1``). Other figures in these notes are release 1.1's, measured on
-``top_full35``. The ECO moved no cell and changed no clock buffer, and sign-off
-of ``top_eco1`` reads the top's worst setup and hold no worse than release
-1.1's.
+The views come from ``build/mpm_lane/views/`` and ``build/mpm/views/`` of a
+build of a clean checkout of commit ``71f2764`` by ``make signoff``. Its
+layouts are ``lane_s13x`` (the partition) and ``top_s13g`` (the block), since
+the build reproduced the digests of their routed DEF and GDS recorded in
+``flow/release.md5``. Its whole sign-off runs are ``lane_whole30``, which
+reads SIGNOFF PASS with 27 checks passed, and ``top_whole25``, which reads
+SIGNOFF OPEN with 27 checks passed and the top's setup goal open (see Known
+limits). Every figure in these notes is release 1.3's, from these layouts and
+runs, unless it names an earlier release. Figures marked (est.) rest on the
+kit's typical-only SRAM models or on the specification's estimated SRAM loads.
 
-Release 1.3 is a full build of both levels from synthesis, with the status
-register in the RTL, spare cells at both levels and a revision register at
-the top, so that a later change can be made in metal alone (see Metal-only
-changes). The ports, pins, outline, power grid and partitions do not change.
-Its views come from ``build/mpm_lane/views/`` and ``build/mpm/views/``, and
-its figures are recorded in runs/make_signoff.rst and runs/spare_cells.rst.
-Figures elsewhere in these notes that name an earlier run are those of
-releases 1.1 and 1.2.
+Releases 1.1 and 1.2 were built from commits ``9b81051`` and ``9f8a0ff``, and
+runs/make_signoff.rst records their runs.
 
 Outline and layers
 ------------------
 
 The block is four ``mpm_lane`` partitions of 169.83 um square, mirrored 2x2
-around a spine of 79.974 um, with an 11.88 um channel between the north and
-south pairs. The origin is the south-west corner.
+around a spine of 79.974 um, with an 11.83 um channel between the north and
+south pairs. The origin is the south-west corner. Release 1.3's abstract
+gives the same outline, and its routed top (``top_s13g``) has the M7, M8 and
+M9 straps below, in width, pitch and count.
 
 =======  ===================================================================
 Layer    Use
@@ -70,8 +64,12 @@ Pins
 ----
 
 The west edge faces the reassembly buffers and the east edge, at mid-height,
-the verify engines. Positions are from the abstract of ``top_full35``, and
-every pin is 0.256 um long, at the outline.
+the verify engines. Every pin is 0.256 um long, at the outline. The positions
+below were given for release 1.1 from the abstract of ``top_full35``. Release
+1.3's abstract (``build/mpm/views/mpm.lef``, from ``top_s13g``) gives the same
+layers, edges and positions to the precision shown, so the pins are unchanged
+in release 1.3. The two abstracts were compared only at these figures, not
+pin by pin.
 
 =================================================  =====  =====  ==================================
 Pins                                               Edge   Layer  Place (um)
@@ -134,57 +132,64 @@ Clock insertion
 ---------------
 
 Figures are for the rising edge, from an ideal edge at the pin, on the
-layouts of release 1.1, ``top_full35`` and ``lane_full25``. The block's views
-state the earliest sink (an SRAM clock pin) as ``min_clock_tree_path`` and the
-mean arrival at the spine's registers as ``max_clock_tree_path``, which is
-what the chip's tree balances against. We measured the arrival at every flop
-and SRAM clock pin with both levels flat, midway between early and late as
-the port budgets take it, with sta on the routed netlists and extraction of
-the same layouts (``make clock-insertion``, both modes at three corners). The
-view step takes each register's late arrival, which reads up to 10 ps above
-the midway figure at SS. The port budgets count from the spine's registers,
-which the tree balances to the partitions' mean at SS (the Llanberis-MPM plan,
+layouts of release 1.3, ``top_s13g`` and ``lane_s13x``. The block's views
+state the earliest sink as ``min_clock_tree_path`` and the mean arrival at the
+spine's registers as ``max_clock_tree_path``, which is what the chip's tree
+balances against. The view figures below are those tables at 0 ps of
+transition in ``build/mpm/views/``. We measured the arrival at every flop and
+SRAM clock pin with both levels flat, midway between early and late as the
+port budgets take it, with sta on the routed netlists and extraction of the
+same layouts (``make clock-insertion``, both modes at three corners). The view
+step takes each register's late arrival, which reads about 10 ps above the
+midway figure at SS. The port budgets count from the spine's registers, which
+the tree balances to the partitions' mean at SS (the Llanberis-MPM plan,
 Clock trees).
 
 ============  ======  =============  ===========  ===============  ==========  ==========
 Clock         Corner  View earliest  View mean    Flops            Flops mean  Spine mean
 ============  ======  =============  ===========  ===============  ==========  ==========
-``clk``       SS      418.9 (est.)   510.5        470.3 to 529.9   495.9       500.3
-``clk``       TT      320.3 (est.)   376.1        352.6 to 404.4   372.6       369.2
-``clk``       FF      264.5 (est.)   299.3        286.2 to 332.5   302.6       294.4
-``ring_clk``  SS      250.2          267.6        257.7 to 269.0   261.9       261.9
-``ring_clk``  TT      188.7          201.7        193.3 to 202.2   197.7       197.7
-``ring_clk``  FF      152.9          164.2        156.3 to 165.7   161.2       161.2
+``clk``       SS      468.0          517.8        479.4 to 530.0   503.0       507.7
+``clk``       TT      359.0          382.0        366.4 to 407.9   381.6       375.2
+``clk``       FF      286.9          304.1        291.9 to 339.0   312.2       299.2
+``ring_clk``  SS      265.8          283.0        273.3 to 284.3   276.4       276.4
+``ring_clk``  TT      199.7          212.9        204.5 to 215.5   208.4       208.4
+``ring_clk``  FF      161.6          173.0        165.1 to 176.3   169.7       169.7
 ============  ======  =============  ===========  ===============  ==========  ==========
 
-All figures are in ps.
+All figures are in ps. The flat figures count 62,808 ``clk`` flops, 8,848 of
+them in the spine, and 495 ``ring_clk`` flops, all in the spine.
 
-- Each figure is the same in both modes: the shift sessions on the release's
-  layouts gave the functional figures to the tenth of a ps at every corner.
-  The clock path has no multiplexer, ``test_mode`` only selects the reset
-  synchronizers' bypass, and ``scan_en`` opens each clock gate through its
-  test enable without changing the cells on the path. The timer passes no
-  clock through a gate whose test enable is held at 1, so the sessions leave
-  ``scan_en`` free, as the flat timing check does. The Liberty views are
-  written in the functional mode and serve the shift mode too, whose
-  constraints the views hold beside them (see Hand-off views).
-- The view's earliest ``clk`` sink is a partition's literal SRAM, through the
-  partition view's ``min_clock_tree_path``, and rests on the SRAMs'
-  typical-only view (est.). The 26 SRAM clock pins span 425.5 to 555.2 ps at
-  SS, 325.3 to 419.4 ps at TT and 268.3 to 342.8 ps at FF.
+- Each figure is the same in both modes: the shift runs of
+  ``make clock-insertion`` gave the functional figures to the tenth of a ps
+  at every corner. The clock path has no multiplexer, ``test_mode`` only
+  selects the reset synchronizers' bypass, and ``scan_en`` opens each clock
+  gate through its test enable without changing the cells on the path. The
+  timer passes no clock through a gate whose test enable is held at 1, so
+  these runs leave ``scan_en`` free, as the flat timing check does. The
+  Liberty views are written in the functional mode and serve the shift mode
+  too, whose constraints the views hold beside them (see Hand-off views).
+- The 26 SRAM clock pins span 517.9 to 564.4 ps at SS, 391.5 to 433.0 ps at
+  TT and 314.3 to 357.2 ps at FF, so in release 1.3 they come after the
+  earliest flops at every corner. The view's earliest ``clk`` sink is
+  therefore a flop and not an SRAM, and the column is no longer marked as an
+  estimate. The views do not name that sink. We inferred it from the flat
+  figures, where the earliest SRAM pin is 22 to 39 ps later than the earliest
+  flop.
 - The chip's registers that face these ports belong at the view's mean. The
   tree balances the spine to the partitions at SS, where the spine's mean runs
-  4 ps behind the mean over all flops; at TT and FF it runs 3 and 8 ps ahead.
+  4.7 ps behind the mean over all flops. At TT and FF it runs 6.4 and 13.0 ps
+  ahead.
 - A slower edge at the pin adds about 11 ps (SS), 9 ps (TT) and 7 ps (FF) at
   40 ps of transition. The views hold the full tables and the falling edge.
-- The partition's own views give 230.7 ps (est.) and 310.0 ps at SS,
-  177.2 ps (est.) and 232.4 ps at TT, 147.5 ps (est.) and 189.0 ps at FF, as
+- The partition's own views (``build/mpm_lane/views/``) give 278.3 and
+  313.5 ps at SS, 213.8 and 238.1 ps at TT, and 175.3 and 195.8 ps at FF, as
   earliest sink and flops' mean.
-- Against release 1.0 (``top_full31``), ``clk`` arrives 27 ps later at SS over
-  all flops and ``ring_clk`` 58 ps earlier. Both trees were built anew on the
-  padded clock buffers and the restitched chains; the cause of each shift
-  was not traced. The port budgets count from the registers' mean wherever
-  it lands, and the chip reads it from the views.
+- Against release 1.1 (``top_full35`` and ``lane_full25``, the last layouts
+  measured this way), ``clk`` arrives 7.1 ps later at SS over all flops and
+  ``ring_clk`` 14.5 ps later, and the earliest SRAM clock pin 92.4 ps later.
+  Both trees were built anew with the spare flops among their sinks. The cause
+  of each shift was not traced. The port budgets count from the registers'
+  mean wherever it lands, and the chip reads it from the views.
 
 Resets
 ------
@@ -231,21 +236,24 @@ path from them is timed and they change only between modes. With
 high every flop takes its scan input and every clock gate is open.
 
 Every flop but the eight clearing flops of the reset synchronizers is on a
-chain, 62,994 in 224 chains. Lane ``i`` has ``scan_in`` and ``scan_out`` bits
-48i to 48i+47. We traced the lengths on the netlists of release 1.1
-(``top_full35`` and ``lane_full25``) with scripts/scan_chains.tcl, as the scan
-shift check does, and the lane's count is recorded in runs/cells.rst.
+chain, 63,295 in 224 chains with the spare flops included. Lane ``i`` has
+``scan_in`` and ``scan_out`` bits 48i to 48i+47. The scan shift check of
+``make signoff`` traced the lengths below on the routed netlists of
+``top_s13g`` and ``lane_s13x`` with scripts/scan_chains.tcl and then shifted a
+pattern through every chain at both levels, which passed. The counts with the
+spare flops are in runs/spare_cells.rst.
 
-=========================  ===================  ============  ====================
+=========================  ===================  ============  ============================================
 Chains                     Bits                 Clock         Flops a chain
-=========================  ===================  ============  ====================
-lanes 0 to 3               0 to 191             ``clk``       280
-top                        192 to 221           ``clk``       266 (220), 293
-top                        222, 223             ``ring_clk``  235, 236
-=========================  ===================  ============  ====================
+=========================  ===================  ============  ============================================
+lanes 0 to 3               0 to 191             ``clk``       282, and 236 in bits 37, 85, 133 and 181
+top                        192 to 221           ``clk``       295, and 289 in bit 218
+top                        222, 223             ``ring_clk``  245, 246
+=========================  ===================  ============  ============================================
 
-A load of the longest chain takes 293 shift cycles, 2.93 us. Thirty of the
-top's chains (192 to 219, 221 and 222) give their input back inverted.
+A load of the longest chain takes 295 shift cycles, 2.95 us. Thirty-one of the
+top's chains (192 to 222) give their input back inverted, and no lane chain
+does.
 
 Memory BIST runs at speed in the functional mode and is started and read over
 the ring. A write of 1 to control register 1 (table 3, index 1) starts it, by
@@ -286,14 +294,14 @@ therefore one figure. Sign-off measures it at the typical corner, 0.70 V and
 ====================  ============  =================  ===========
 Figure                Lane          Block              Two copies
 ====================  ============  =================  ===========
-Virus power           121.5 mW      523.7 mW           1,047 mW
-1.25 times virus      151.9 mW      654.6 mW           1,309 mW
-Current a rail        173.5 mA      748 mA             1,496 mA
-At 1.25 times         216.9 mA      935 mA             1,870 mA
+Virus power           122.1 mW      526.7 mW           1,053 mW
+1.25 times virus      152.6 mW      658.4 mW           1,317 mW
+Current a rail        174.4 mA      752 mA             1,505 mA
+At 1.25 times         218.0 mA      941 mA             1,881 mA
 ====================  ============  =================  ===========
 
-The lane's figure is from ``lane_whole26``, and the block's from
-``top_whole21``, which counts each partition at that figure (release 1.1). All rest on the
+The lane's figure is from ``lane_whole30``, and the block's from
+``top_whole25``, which counts each partition at that figure. All rest on the
 estimated SRAM loads (est.).
 
 The block takes its supply from bumps at 50 um pitch, 8 columns by 7 rows,
@@ -323,42 +331,47 @@ The drop figures rest on these assumptions:
 ==========================================  ======  ===============  ===============  ===================
 Level                                       Limit   VDD              VSS              Run
 ==========================================  ======  ===============  ===============  ===================
-Partition                                   0.8%    0.44%, 3.08 mV   0.49%, 3.41 mV   ``lane_whole26``
-Top                                         1.6%    0.49%, 3.43 mV   0.46%, 3.21 mV   ``top_whole21``
-Sum at virus power                          2.4%    0.93%            0.94%            both
-Sum at 1.25 times virus power               3%      1.16%            1.18%            both
-Top, each partition's current at its pads   1.6%    1.41%            1.28%            ``top_full35``
-Sum, the top at its pads (est.)             2.4%    1.85%            1.77%            ``lane_whole26``
+Partition                                   0.8%    0.45%, 3.18 mV   0.43%, 3.03 mV   ``lane_whole30``
+Top                                         1.6%    0.58%, 4.04 mV   0.59%, 4.12 mV   ``top_whole25``
+Sum at virus power                          2.4%    1.03%            1.02%            both
+Sum at 1.25 times virus power               3%      1.29%            1.28%            both
+Top, each partition's current at its pads   1.6%    1.41%, 9.88 mV   1.28%, 8.97 mV   ``make ir-pads`` on
+                                                                                      ``top_whole25``
+Sum, the top at its pads (est.)             2.4%    1.87%            1.71%            ``lane_whole30``
                                                                                       and pads
 ==========================================  ======  ===============  ===============  ===================
 
 Every drop figure rests on the estimated SRAM loads (est.), and the pads'
-figure is an estimate of our own beside sign-off's. The IR maps of both rails
-at both levels are in runs/, and runs/mpm_ir_fixes.rst records each fix with
-its drop and the slack near it.
+figure is an estimate of our own beside sign-off's. The sums are those of
+``make signoff``'s IR sum check and, for the pads, the partition's drop added
+to the estimate. The IR maps of both rails at both levels in runs/ are drawn
+from ``lane_whole30`` and ``top_whole25`` (``make ir-maps``); the top's worst
+pin is a spare cell of island i01 at the spine's south edge (172.9, 0.3 um).
+runs/mpm_ir_fixes.rst records each fix with its drop and the slack near it,
+on the layouts that led up to release 1.1.
 
 Hand-off views
 --------------
 
 ``make views`` writes both levels' views from their routed databases. The
-Liberty views are written one corner a session from the functional
+Liberty views are written one corner at a time from the functional
 constraints without drivers and derates, which the chip applies itself, and
-every corner's session reads the SRAMs' typical-only view, so they are marked
-(est.). The shift mode's constraints are written from the same routed
+the run for every corner reads the SRAMs' typical-only view, so they are
+marked (est.). The shift mode's constraints are written from the same routed
 database with the tree built, so that each budget names its reference
 register; the views thus hold both modes, and the Liberty views serve both,
 since the clock arrivals are the same in each (see Clock insertion). The
 SRAMs' own LEF and Liberty are the kit's (``fakeram7_2048x39``,
 ``fakeram_256x128``, ``fakeregfile_128x64``) and are not copied.
 
-``build/mpm_eco/views/``, the block, from release 1.2's top (``top_eco1``, the
-ECO on ``top_full35``) on the views of ``lane_full25``:
+``build/mpm/views/``, the block, from ``top_s13g`` on the views of
+``lane_s13x``:
 
 ==================================  ============================================  ===================
 File                                Use                                           Corner
 ==================================  ============================================  ===================
 ``mpm.gds``                         layout for the chip's GDS, with the layout    none
-                                    of ``lane_full25`` merged in at the four
+                                    of ``lane_s13x`` merged in at the four
                                     partitions
 ``mpm.lef``                         abstract for floorplan and routing, with the  none
                                     supply pins (the chip connects on M9) and
@@ -373,15 +386,17 @@ File                                Use                                         
                                     applied them, each budget on its reference
                                     register
 ``mpm_shift.sdc``                   the shift mode's constraints                  any
+``mpm_spares.csv``                  the top's spare cells (see Metal-only         none
+                                    changes)
 ``mpm_lane.v``,                     copies of the partition's, so that the        as below
 ``mpm_lane.spef``,                  folder holds all of flat timing
 ``mpm_lane.sdc``,
 ``mpm_lane_shift.sdc``
-``slow.log``, ``typical.log``,      the sessions that wrote the Liberty views     one each
-``fast.log``, ``shift_sdc.log``     and the shift constraints
+``slow.log``, ``typical.log``,      logs of the runs that wrote the Liberty       one each
+``fast.log``, ``shift_sdc.log``     views and the shift constraints
 ==================================  ============================================  ===================
 
-``build/mpm_lane/views/``, the partition, from ``lane_full25``:
+``build/mpm_lane/views/``, the partition, from ``lane_s13x``:
 
 =================================  ============================================  ===================
 File                               Use                                           Corner
@@ -401,8 +416,10 @@ File                               Use                                          
                                    applied them
 ``mpm_lane_shift.sdc``             the shift mode's constraints                  any
 ``mpm_lane.def``                   the routed layout in DEF                      none
-``slow.log``, ``typical.log``,     the sessions that wrote the Liberty views     one each
-``fast.log``, ``shift_sdc.log``    and the shift constraints
+``mpm_lane_spares.csv``            the partition's spare cells (see Metal-only   none
+                                   changes)
+``slow.log``, ``typical.log``,     logs of the runs that wrote the Liberty       one each
+``fast.log``, ``shift_sdc.log``    views and the shift constraints
 =================================  ============================================  ===================
 
 The 26 SRAMs are empty cells in both GDS files, because the kit has no SRAM
@@ -448,10 +465,11 @@ The top's control register 2 is a status register. Bits 0 to 3 record that a
 lane's queue lowered its room signal, bit 4 that ``match_ready`` held back a
 record, and bit 5 that the top dropped a lane record because its tables valid
 was 0. Each stays set until software writes 1 to it or a core reset clears
-it, and a ring reset or BIST leaves it. Bit 8 reads 1 while the top holds nothing. After a core reset
-the register reads ``0x10F``, because each lane queue starts with its room
-signal low, so software writes ``0x0F`` before it relies on bits 0 to 3. The
-Llanberis-MPM interface, Top status, gives the timing of each bit.
+it, and a ring reset or BIST leaves it. Bit 8 reads 1 while the top holds
+nothing. After a core reset the register reads ``0x10F``, because each lane
+queue starts with its room signal low, so software writes ``0x0F`` before it
+relies on bits 0 to 3. The Llanberis-MPM interface, Top status, gives the
+timing of each bit.
 
 The top's control register 3 holds the block's revision. A read is op 2 to
 hop 4 (hop 9 for the second copy), table 3, index 3, and its answer returns
@@ -481,9 +499,14 @@ Metal-only changes
 ------------------
 
 Release 1.3 carries spare cells in the base layers of both levels, in islands
-about 30 um apart over every area that holds standard cells, the channels
-included (the Llanberis-MPM plan, Release 1.3). ``make views`` writes a list
-of them for each level:
+placed so that no standard cell lies more than 30 um from one, the channels
+included (the Llanberis-MPM plan, Release 1.3). The partition holds 525 spare
+cells in 25 islands, 50 of them flops on ``clk``, and the top holds 744 in 34
+islands, with 68 flops on ``clk`` and 20 on ``ring_clk``. The farthest logic
+cell lies 27.5 um from an island in the partition and 28.7 um at the top
+(``make check-spares`` on ``lane_s13x`` and ``top_s13g``, runs/spare_cells.rst).
+``make views`` writes a list of them for each level, and the lists of the
+clean build hold the same counts:
 
 - ``build/mpm_lane/views/mpm_lane_spares.csv``, the partition's spares in its
   own coordinates. Each of the four partitions holds them, placed and
@@ -501,8 +524,10 @@ Column                Content
 ``orientation``       placed orientation
 ``clock_net``         a flop's clock leaf net, empty otherwise
 ``clock_root``        ``clk`` or ``ring_clk`` for a flop, empty otherwise
-``chain``             the scan chain that holds a flop, empty otherwise
-``position``          the flop's place in its chain, from the scan input
+``chain``             the scan chain that holds a flop, empty otherwise, in the
+                      level's own numbering (0 to 47 in the partition, 192 to
+                      223 at the top)
+``position``          the flop's place in its chain, from 1 at the scan input
 ``tie_net``           a tie cell's net, empty otherwise
 ====================  ==========================================================
 
@@ -545,6 +570,16 @@ Known limits
   it.
 - SRAM timing and power rest on the kit's typical-only models with a 10%
   derate and are estimates.
-- Hold at FF has the least margin: +3.5 ps, inside each partition at the
-  filter's count registers, both in the partition's own sign-off run and in
-  flat timing of both levels (``lane_whole26``, ``top_whole21``).
+- Hold at FF has the least margin. The flat timing check of ``make signoff``,
+  on the netlists and extraction of ``lane_whole30`` and ``top_whole25``,
+  reads +4.5 ps from the top's spare flop ``spare_i29_flop0`` to
+  ``scan_out[194]``, and
+  +5.1 ps inside a partition (``u_lane2``) from
+  ``u_select0.request_bytes[81]`` into ``u_confirm0.read_bytes[81]``, which
+  the partition's own run reads as +5.1 ps too (``lane_whole30``). The top's
+  own run reads +6.6 ps at FF (``top_whole25``).
+- The top's setup goal of +16.9 ps is not met. ``top_whole25`` reads +9.7 ps
+  at SS from ``match_ready`` into the output buffer, so the top's run ends
+  SIGNOFF OPEN. Every slack is positive, and every other check that applies
+  passed. signoff/pending lists the goal with its cause, and
+  runs/mpm_release_1_3.rst records the attempts.
