@@ -21,8 +21,8 @@ figures are in runs/mpm_eco_status.rst.
 Rows DR-29 to DR-32 come from a review of release 1.3, a full build with
 spare cells and a revision register for later metal-only changes (the
 Llanberis-MPM plan, Release 1.3), given only the requirements and the whole
-plan. They stay open until their runs are recorded in runs/spare_cells.rst
-and runs/make_signoff.rst.
+plan. Their runs are recorded in runs/spare_cells.rst and
+runs/make_signoff.rst, Release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +360,8 @@ and runs/make_signoff.rst.
      - the largest distance from a standard cell to an island at both levels
        (``scripts/check_spares.tcl``, ``make check-spares``), and its bad case
        with an island removed seen to fail (``make check-spares-bad-case``)
-     - open, see runs/spare_cells.rst and runs/make_signoff.rst
+     - closed: ``make check-spares`` in ``make signoff`` of release 1.3
+       passes at both levels (27.5 um and 28.7 um), and its bad case fails
    * - DR-30
      - No routed database or GDS is committed, so a later metal-only change
        starts from a rebuild. A tool version or thread count that moves one
@@ -377,7 +378,9 @@ and runs/make_signoff.rst.
      - ``make release-check`` on a clean checkout reproducing
        ``flow/release.md5``, and the same check on an altered start seen to
        fail
-     - open, see runs/spare_cells.rst and runs/make_signoff.rst
+     - closed: ``make release-compare`` in ``make signoff`` and in
+       ``.ci/run``, each on a clean checkout, reproduced ``flow/release.md5``,
+       and the bad case fails
    * - DR-31
      - Spare flops left out of the scan chains break full scan and go
        untested, and a later use would have to cut into a chain that may
@@ -390,7 +393,8 @@ and runs/make_signoff.rst.
      - the chain report of the scan stitching, and the scan shift simulation
        through every chain with the spare flops in them (``make
        scan-shift-lane scan-shift-top``)
-     - open, see runs/spare_cells.rst and runs/make_signoff.rst
+     - closed: ``make scan-shift-lane scan-shift-top`` in ``make signoff``
+       of release 1.3 shifts every chain with the spare flops in it
    * - DR-32
      - A fix at the ring crossing needs a ``ring_clk`` flop, for example to
        hold the input FIFO's write for one more ring cycle after the
@@ -403,4 +407,5 @@ and runs/make_signoff.rst.
        chains.
      - the spare cell list (``make spare-list``), which gives each of these
        flops with its clock leaf and chain
-     - open, see runs/spare_cells.rst and runs/make_signoff.rst
+     - closed: the spare list of release 1.3 gives 20 ``ring_clk`` flops in
+       ten top islands, each on a ``ring_clk`` leaf and chain

@@ -836,7 +836,8 @@ because the top cannot use a partition's islands:
   placed first beside the output buffer at the east end, between ``u_lane2``
   and ``u_lane3``. The checkerboard puts more islands into the narrow spine
   and channel than their area alone would need, so the top's spare share is
-  about twice the partition's.
+  about twice the partition's. The release measured four times: 2.49% of the
+  top's cells against 0.61% of the partition's (runs/spare_cells.rst).
 
 An island contains:
 
@@ -926,4 +927,7 @@ Top        +16.9 ps     +3.4 ps
 =========  ===========  ==========
 
 Flat timing, the IR sum, skew and every other check must pass at both levels.
-The release's figures are recorded in runs/make_signoff.rst.
+The release's figures are recorded in runs/make_signoff.rst. The top's setup
+goal was not held: its best layout reads +9.7 ps at SS, on ``match_ready`` into
+the output buffer, and the goal stays open in ``signoff/pending`` with the
+attempts in runs/mpm_release_1_3.rst.

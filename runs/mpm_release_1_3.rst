@@ -114,3 +114,13 @@ the port ECO found one swap. It was not kept and not signed off.
 Not tried: delaying the output buffer's clock branch by a buffer, which moves
 the window but does not widen it, and rebuilding its branch from cells closer
 together, which the clock tree's 60 um buffer distance already aims at.
+
+Sign-off of the release
+-----------------------
+
+``make signoff`` from a clean checkout of ``71f2764`` rebuilt ``lane_s13x``
+and ``top_s13g`` to the digests of ``flow/release.md5``. Its whole runs read
++17.4 ps setup and +5.1 ps hold in the partition (``lane_whole30``, SIGNOFF
+PASS) and +9.7 ps and +6.6 ps at the top (``top_whole25``, SIGNOFF OPEN on
+the setup goal alone), the same as the partial runs ``lane_x`` and ``top_f``
+(runs/make_signoff.rst).

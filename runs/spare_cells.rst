@@ -6,7 +6,8 @@ and are fixed before detailed placement and the scan stitching. The figures
 below are ``make check-spares`` on the routed DEFs of layouts ``lane_s13x``
 and ``top_s13g``, which are the release's layouts: the record of their
 digests, ``flow/release.md5``, was written from them, and ``make signoff``
-rebuilt them from a clean checkout (runs/make_signoff.rst).
+rebuilt them from a clean checkout of ``71f2764``, whose own spare check
+printed the same figures (runs/make_signoff.rst).
 
 .. image:: mpm_lane_spares.png
    :width: 45%
