@@ -6,6 +6,119 @@ empty ``build/``: both levels synthesized and laid out to GDS, the views, a
 whole sign-off run of the lane and then of the top, and the project's own
 checks across both levels. The target fails if any step fails.
 
+Release 1.3, commit 71f2764 and release runs on 67e19d5
+--------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of ``71f2764``.
+Started 2026-12-25 04:32:46 UTC, ended 05:53:51 UTC (1 h 21 min, peak
+resident memory 13.2 GB), exit status 0: sign-off's verdict OPEN exits 0,
+since all that failed is on the pending list. Both levels were built from
+synthesis, and the routed DEF and GDS of both equal ``flow/release.md5``,
+written earlier from layouts ``lane_s13x`` and ``top_s13g`` in another
+folder. The whole sign-off runs are ``lane_whole30`` and ``top_whole25``; each
+wrote its figures to ``runs/signoff.csv``, which commit ``67e19d5`` holds.
+
+=========================  ===============================================
+Step                       Result
+=========================  ===============================================
+``lane_whole30``           SIGNOFF PASS, 27 passed, the goals included:
+                           setup +17.4 ps (goal +11.5), hold +5.1 ps
+                           (goal +3.4)
+``top_whole25``            SIGNOFF OPEN, 27 passed, open: ``goals``:
+                           setup +9.7 ps against the goal of +16.9 ps
+                           (``signoff/pending``), hold +6.6 ps (goal
+                           +3.4)
+SLVT share                 pass, lane 14.1%, top 9.8%
+IR sum                     pass, 1.031% (VDD), 1.021% (VSS) against 2.4%
+Flat timing                pass in all six sessions; ``func`` setup
+                           +8.0 / +72.0 / +105.4 ps and hold +20.5 /
+                           +13.7 / +4.5 ps at SS / TT / FF, scan ports
+                           +40.5 ps at SS; ``shift`` setup +287.7 ps or
+                           more
+Floorplan                  pass at both levels, lane 59.5% placed
+Route and final slack      pass, lane +10.1 / +5.2 ps, top +7.3 / +5.5 ps
+Merged GDS                 pass, four placements, the top's straps
+Spare cells                pass, lane 25 islands and 525 cells, 27.5 um at
+                           most; top 34 islands and 744 cells, 28.7 um
+Release record             pass, the four digests equal
+Scan shift                 pass, lane 48 chains of 236 to 282, block 224
+                           chains of 236 to 295, spare flops included
+Four-state reset           pass on the RTL, the lane and the top
+Equivalence                pass, both final netlists equal to the RTL
+=========================  ===============================================
+
+From the log::
+
+    SIGNOFF PASS mpm_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN mpm (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    mpm_lane: 12188 of 86289 standard cells are SLVT, 14.1% (limit 32%)
+    mpm: 2916 of 29852 standard cells are SLVT, 9.8% (limit 32%)
+    VDD       0.454    0.577    1.031
+    VSS       0.432    0.589    1.021
+    clock clk: 62808 registers, arrival 513.3 to 564.9 ps, skew 51.6 ps (limit 120 across the hierarchy)
+    mpm: 224 chains, 63295 scan flops on them, 236 to 295 a chain
+    RELEASE CHECK PASSED: the rebuild equals the release
+
+The top's one open item is its setup goal: ``goals`` reads
+``setup_slack_ns | 0.009678 (at least 0.0169)``. Its path and the attempts
+are in runs/mpm_release_1_3.rst. Every other check of both runs passed.
+
+Clock sinks and skew
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``clocks`` check (clock pins of the tree, skew at SS) and the flat
+timing check, before the spares (release 1.2) and after them:
+
+=========================  ====================  ====================
+Figure                     Release 1.2           Release 1.3
+=========================  ====================  ====================
+Partition clock pins       13,446                13,496 (50 spare
+                           (``lane_whole28``)    flops)
+Partition skew             54.1 ps               42.6 ps
+Top clock pins             9,261                 9,349 (68 spare flops
+                           (``top_whole23``)     on ``clk``, 20 on
+                                                 ``ring_clk``)
+Top skew                   22.9 ps               20.2 ps
+Flat, ``clk`` registers    62,540                62,808
+Flat skew at SS            59.8 ps               51.6 ps
+=========================  ====================  ====================
+
+The spare flops add exactly the clock pins above at each level, and the skew
+fell at both. Both trees were built anew from synthesis; which change of the
+placement moved the skew was not traced.
+
+Rebuilds and CI
+~~~~~~~~~~~~~~~
+
+``.ci/run`` on another clean clone of ``71f2764`` with an empty ``HOME``, at
+the same time: 6 passed, 0 failed, in 28 min 1 s. Its layout is a second
+rebuild from a clean checkout, and its ``release-compare`` found the same
+four digests. Earlier, a rebuild of ``lane_s13x`` in the project's own folder
+had given the same DEF and GDS digest (runs/mpm_release_1_3.rst).
+
+``make ir-pads`` in the clone after the top's run, with each partition's
+current at its own pads: 1.41% (VDD) and 1.28% (VSS) at the top against its
+1.6% share, 1.87% and 1.71% summed with the partition (est.), the same to two
+decimals as release 1.1's estimate on ``top_full35``.
+
+``signoff run --release`` at both levels on ``67e19d5`` (the record of this
+run, with the design files of ``71f2764``), in the clone's folder with its
+build and each in its own ``--out`` folder, from 05:55 to 06:51 UTC:
+``lane_whole31`` SIGNOFF PASS, 28 passed, with the record compared (19 of 19
+figures), and ``top_whole26`` SIGNOFF FAIL, 28 passed, failed: ``goals``,
+with the record compared (20 of 20 figures). Under the release bars an open
+item fails, and the top's setup goal is open, so release 1.3's top has no
+release run that passes; every other check of it passed. In that folder the
+``lock`` check reads not applicable; ``signoff lock`` in the project's own
+checkout passed (0 of 2 locked files missing or changed).
+
+::
+
+    SIGNOFF PASS mpm_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail setup_slack_ns: 0.009678 (at least 0.0169) [open: +9.7 ps at SS against release 1.3's goal of +16.9 ps ...]
+    SIGNOFF FAIL mpm (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
 Release 1.2, commit 2f893d3 and release runs on 9f8a0ff
 --------------------------------------------------------
 

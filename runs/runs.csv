@@ -85,8 +85,8 @@ top_s13a,mpm,final,0.0139,0,0.0033,,0,,"on lane_s13a's views, revision pairs kep
 lane_s13b,mpm_lane,final,0.0052,0,0.0088,,0,,"islands over every row bin within 30 um of the logic, 25 islands; global route repair stopped 10.4 ps short on the rank stage; sign-off partial run lane_b: setup +8.1 ps against the goal of +11.5, hold +9.0 ps; not kept"
 top_s13b,mpm,final,0.0194,0,0.0075,,0,,"on lane_s13b's views, 34 islands, port ECO hold margin 8 ps; sign-off partial run top_b: setup +18.2 ps, hold +10.5 ps; both levels' spare checks pass"
 lane_s13c,mpm_lane,final,0.0052,0,0.0088,,0,,"lane_s13b with a higher price of area in the repairs: the same result; not kept"
-lane_s13x,mpm_lane,final,0.0101,0,0.0052,,0,,"release 1.3's lane: repairs keep 10 ps of setup (SETUP_SLACK_MARGIN); global route ended 0.6 ps over the margin; sign-off partial run lane_x: setup +17.4 ps, hold +5.1 ps; rebuilt in another folder to the same DEF and GDS digest; 25 islands, 525 spare cells"
+lane_s13x,mpm_lane,final,0.0101,0,0.0052,,0,,"release 1.3's lane: repairs keep 10 ps of setup (SETUP_SLACK_MARGIN); global route ended 0.6 ps over the margin; sign-off partial run lane_x: setup +17.4 ps, hold +5.1 ps; rebuilt in another folder to the same DEF and GDS digest; 25 islands, 525 spare cells; release 1.3: rebuilt to the recorded DEF and GDS digests by make signoff and by .ci/run on clean checkouts of 71f2764; whole sign-off run lane_whole30 (--record), SIGNOFF PASS, setup +17.4 ps, hold +5.1 ps, skew 42.6 ps, IR 0.454% / 0.432%; release run lane_whole31 (--release on 67e19d5): SIGNOFF PASS, 28 passed, record compared"
 top_s13e,mpm,final,0.0073,0,0.0055,,0,,"on lane_s13x's views, port ECO hold margin 8 ps, 20 rounds; sign-off partial run top_e: setup +9.7 ps against the goal of +16.9, hold +6.6 ps; worst match_ready into u_out_buffer.head_data[2]"
 top_s13f,mpm,final,0.0073,0,0.0055,,0,,"top_s13e with up to 100 ECO rounds and match_ready paths kept to 25 ps: 34 swaps, then none keeps hold; sign-off partial run top_f: +9.7 ps, +6.6 ps"
-top_s13g,mpm,final,0.0073,0,0.0055,,0,,"release 1.3's top: top_s13f with the port ECO's hold margin at 7 ps, the same flow result; 34 islands, 744 spare cells, 8 revision pairs; its setup goal stays open (signoff/pending)"
+top_s13g,mpm,final,0.0073,0,0.0055,,0,,"release 1.3's top: top_s13f with the port ECO's hold margin at 7 ps, the same flow result; 34 islands, 744 spare cells, 8 revision pairs; its setup goal stays open (signoff/pending); rebuilt to the recorded digests by make signoff and by .ci/run on clean checkouts of 71f2764; whole sign-off run top_whole25 (--record), SIGNOFF OPEN on the setup goal alone: setup +9.7 ps, hold +6.6 ps, skew 20.2 ps, IR 0.577% / 0.589%; flat timing passes all six sessions (setup +8.0 ps at SS, hold +4.5 ps at FF, scan ports +40.5 ps); make ir-pads 1.41% / 1.28% (est.); release run top_whole26 (--release on 67e19d5): SIGNOFF FAIL on the open setup goal alone (an open item fails under the release bars), 28 passed, record compared"
 top_s13y,mpm,final,-0.0211,,0.0148,,1,,"top_s13g with the top's 275 clock gates made LVT after the floorplan, so that gated branches scale with the LVT tree between corners; route ended at -21.1 ps with one router violation; not kept"
