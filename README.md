@@ -168,6 +168,10 @@ Weaknesses, none of which fails a check:
   each final netlist equal to its RTL with `scan_en` held at 0 and the scan
   outputs left out; the scan paths are covered by the shift simulation
   through every chain, not by a proof.
+- The bench repeats its wait for the end of lane BIST in several tests, and
+  the spare check repeats the floorplan check's set-up lines; they were left
+  as they are, since the bench and the checks ran as they stand in the
+  release's sign-off.
 
 Using it
 --------
