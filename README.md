@@ -35,7 +35,7 @@ FAIL for the top (`top_whole26`), since under the release bars an open item
 fails; its other 28 checks passed. `signoff lock` passed. `.ci/run` on a
 clean clone of `71f2764` with an empty HOME passed 6 of 6 steps in 28 min,
 and its layout, a second rebuild from a clean checkout, gave the same
-digests.
+digests; so did `.ci/run` on a clean clone of `e47e4c2` (6 of 6, 24 min).
 
 Release 1.3 is a full build of both levels from synthesis, made ready for
 metal-only changes (the plan, Release 1.3). What changed since release 1.2:
