@@ -132,13 +132,16 @@ Lane partition ports
 ``mpm_lane`` has one lane's ports under the block's names, all on ``clk``.
 Every functional port is registered inside the partition.
 
-==================  ====  =====  ============================================
+==================  ====  =====  ==============================================================
 Port                Dir   Width  Use
-==================  ====  =====  ============================================
+==================  ====  =====  ==============================================================
 ``clk``             in    1      core clock
-``rst_n``           in    1      synchronous core reset from the top, active low
-``lane_valid``      in    1      beat offered
-``lane_ready``      out   1      beat accepted when high with ``lane_valid``
+``rst_n``           in    1      synchronous core reset from the top, active low, registered
+                                 once more inside, so ``lane_ready`` and ``match_valid`` are
+                                 low from the second edge with it low, and ``lane_ready`` rises
+                                 at the second edge with it high
+``lane_valid``      in    1      beat from the spine, taken in every cycle it is high
+``lane_ready``      out   1      the spine shows a beat only two cycles after this was high
 ``lane_data``       in    256    beat payload
 ``lane_side``       in    16     beat sideband
 ``match_valid``     out   4      one bit a record
@@ -152,11 +155,14 @@ Port                Dir   Width  Use
 ``scan_en``         in    1      scan shift enable
 ``scan_in``         in    C      one bit a chain
 ``scan_out``        out   C      one bit a chain
-==================  ====  =====  ============================================
+==================  ====  =====  ==============================================================
 
-``C`` is ``LANE_SCAN_CHAINS``. The top registers the lane's inputs and outputs
-again in the spine, so ``lane_ready`` at the block port lags the partition's by
-one cycle and a beat reaches the partition one cycle after its transfer.
+``C`` is ``LANE_SCAN_CHAINS``. The spine registers the beat inputs and
+``lane_ready`` once more, so ``lane_ready`` at the block port lags the
+partition's by one cycle and a beat reaches the partition one cycle after its
+transfer. The records enter the top's lane queue straight from the partition's
+match port, and the partition's ``match_ready`` comes straight from the queue's
+room register. A partition takes a ring word in any cycle.
 
 Lane match port
 ---------------
@@ -183,7 +189,8 @@ for each further pick cycle and each stall cycle.
 
 ``match_ready`` on the partition is the top's room signal, not a handshake.
 While it is low, the lane stops picking. Records already past the pick still
-arrive, and the top keeps room for all of them (see Match queues).
+arrive, at most 24 from the first cycle in which ``match_ready`` is low, and the
+top keeps room for all of them (see Match queues).
 
 Match record
 ------------
@@ -245,7 +252,8 @@ record of the lane's port in a cycle, in slot order. The top lowers the lane's
 room signal, from a register, while fewer than 32 entries are free, which
 covers every record that the lane can still deliver after the room signal
 falls. The merge takes one lane record a cycle from the queues in round-robin
-order, skips empty queues, and holds while the output queue is full or while
+order, skips empty queues, and holds while the output queue is full, except
+while the top's tables valid is 0, when it drops each record it takes, or while
 it sends the second record of a two-slot match. The output queue ends in a
 two-entry buffer at the ``match_*`` pins, which loads under the live
 ``match_ready``.
@@ -278,11 +286,12 @@ Hop addressing. Each node that receives a word of op 1 or 2 with ``hop`` = 0
 executes it, sets ``taken`` and passes it on with ``hop`` unchanged; with
 ``hop`` above 0 it passes the word on with ``hop`` decreased by one. So hop 0
 is lane 0, hop 3 is lane 3 and hop 4 is the top. Op 3 (broadcast) is executed
-by each of the four lane nodes, whatever ``hop`` is, and passed on with
-``hop`` unchanged and ``taken`` set; the top does not execute it. Op 0, ops 4
-to 7 and words already taken pass every node unchanged. A read returns the
-addressed register or table word in ``data``. A read or write of an index that
-no table has is taken and does nothing, and a read of it returns 0.
+by each of the four lane nodes, whatever ``hop`` and ``taken`` are, and passed
+on with ``hop`` unchanged and ``taken`` set; the top does not execute it. Op 0,
+ops 4 to 7 and words of op 1 or 2 already taken pass every node unchanged. A
+read returns the addressed register or table word in ``data``. A read or write
+of an index that no table has is taken and does nothing, and a read of it
+returns 0.
 
 Each node passes every word on exactly 3 cycles after it arrives, so words keep
 their order. A word leaves ``ring_out`` after the ring crossing, the five nodes
@@ -335,8 +344,12 @@ register  name         bits
 0         tables       ``[0]`` tables valid (read and write), resets to 0
 1         BIST         write ``[0]`` = 1 starts BIST; read ``[0]`` busy, ``[1]`` done,
                        ``[2]`` fail, ``[13:8]`` fail by SRAM (carry 0 to 1, literal 2 to 5)
-2         status       read only: ``[0]`` lane busy, ``[15:8]`` beats in flight
+2         status       read only: ``[0]`` lane busy, 1 while beats in flight is not 0,
+                       ``[15:8]`` beats in flight
 ========  ===========  =========================================================
+
+Bits that the tables do not list read 0, and lane register 3 reads 0 and
+ignores writes.
 
 While tables valid is 0, the lane accepts and scans beats as usual but emits no
 record. Each beat's records are masked by the value of tables valid in the
@@ -444,10 +457,15 @@ memory BIST, lane or top                              the bits keep their values
 Tables during traffic
 ~~~~~~~~~~~~~~~~~~~~~
 
-* A mask or setting write takes effect for beats that reach the lookup stage in
-  the cycle after the write. Each beat is filtered with one set of masks, but a
-  change made of several ring words is not atomic. Held partial results of a
-  flow were computed with the masks in force for that flow's previous beat.
+* A mask write takes effect for beats that reach the lookup stage in the cycle
+  after the write. A setting write takes effect in the cycle after the write
+  for the missing-byte test of the beat then in the filter stage and for the
+  hash of the candidates then in the select stage, one and six cycles after the
+  lookup stage when nothing stalls. Each beat is filtered with one set of
+  masks, but a change made of several ring words is not atomic. A held byte
+  keeps the mask results of its own beat's lookup, and a byte missing before a
+  flow's start is tested with the hash lengths in force for the flow's first
+  beat.
 * A literal or rule entry write is seen by every compare or lookup made after
   the write's cycle.
 * The order between ring words and beats is free otherwise: software loads the
@@ -524,13 +542,15 @@ at most 128 pick cycles each, so the top waits for 2,048 cycles in a row in
 which every lane queue has room, and then until the queues and the rule lookup
 are empty. Only then does it hold the merge and test both rule SRAMs the same
 way. At the end it clears the top's tables valid, sets done and fail, and
-raises ``lane_ready`` again. A ring access to a rule SRAM while the test runs
-is taken and does nothing.
+raises ``lane_ready`` again.
 
 Busy reads 1 from a start until its end, and a start while BIST runs is
-ignored. Lane and top BIST may start together, also while ``match_ready`` is
-low. Each ends once ``match_ready`` has been high long enough to empty the
-queues.
+ignored. A start clears done, and the fail bits clear when the test begins.
+A ring access to an SRAM under test, in a lane or the top, is taken and does
+nothing, and a read of it returns 0. Writes of held words (literal words 0 to
+2, rule word 0) are held as at any other time. Lane and top BIST may start
+together, also while ``match_ready`` is low. Each ends once ``match_ready`` has
+been high long enough to empty the queues.
 
 Resets
 ------
