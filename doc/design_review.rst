@@ -39,7 +39,7 @@ runs/make_signoff.rst, Release 1.3.
        sends records at cycles 9 to 12, and the next such beat at 12 to 15.
        Round robin over the lanes delays them further.
      - high
-     - The lane's match port carries four records, registered at cycle 8, and
+     - The lane's match port carries four records, registered at cycle 11, and
        the lane queues sit in the spine.
      - ``test=latency``
      - closed

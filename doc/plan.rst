@@ -86,15 +86,18 @@ Cycle  Stage    Work
 1      lookup   Both nibbles of 32 bytes looked up in the three offsets' masks, ANDed per
                 offset. Carry read data captured.
 2      filter   Offsets ANDed across positions and with the carry's partial masks, giving
-                32 x ``N`` candidate bits and the hit count. New carry state formed, written
-                and forwarded.
-3      rank     Rank of each candidate in position order.
-4      pick     Slots 0 to 3 take ranks 4k to 4k+3 in the beat's k-th pick cycle.
-5      select   Each slot takes the 12 bytes ending at its position from the held bytes and
+                32 x ``N`` candidate bits. New carry state formed, written and forwarded.
+3      count    Candidates counted at each position.
+4      prefix   Prefix sums of the counts in four blocks of eight positions, and each
+                block's total.
+5      base     Each position's first rank and the beat's hit count.
+6      pick     Slots 0 to 3 take ranks 4k to 4k+3 in the beat's k-th pick cycle.
+7      select   Each slot takes the 12 bytes ending at its position from the held bytes and
                 the beat, and hashes one to three of them with the bucket into a table index.
-6      read     Literal read data captured beside the macro.
-7      compare  Length-masked exact compare, backward from the hit.
-8      output   Up to four records in the partition's output register.
+8      request  The request register drives the literal SRAM's address pins.
+9      read     Literal read data captured beside the macro.
+10     compare  Length-masked exact compare, backward from the hit.
+11     output   Up to four records in the partition's output register.
 =====  =======  ============================================================================
 
 The stages sit where they do for these reasons:
@@ -108,20 +111,20 @@ The stages sit where they do for these reasons:
   end. The carry loop, from a beat's new state to the next beat of its flow, is
   closed inside cycle 2.
 - Ranking is a prefix count over 32 ``N`` bits, the deepest logic after the
-  lookup. It reads only registers.
+  lookup, so it takes three stages that each read only registers.
 - The pick is the only stage that holds for a beat with more than four hits,
   so the stages before it hold with it and the stages after it keep running.
-- The select logic drives the literal SRAM's address pins without a register.
-  The path from the pick register through the 43-to-1 byte selection and the
-  hash to a pin 60 to 80 um away has 640 - 55 - 20 = 565 ps (est.).
-- Read data is captured in cycle 6 by flops in the confirm channel beside the
-  macro pins, and the compare in cycle 7 works from those flops.
+- The 43-to-1 byte selection and the hash end in a request register, and the
+  wire from it to the literal SRAM's address pins, 60 to 80 um away, has a
+  cycle of its own.
+- Read data is captured in cycle 9 by flops in the confirm channel beside the
+  macro pins, and the compare in cycle 10 works from those flops.
 
-Records leave at cycle 8, against the specification's 12, and the four spare
-cycles are kept for timing repair. A cycle added between the carry read and the
-filter widens the carry forwarding by one beat. A cycle added after the pick
-brings four more records to the top's queue, and the queue reserve has room for
-two such cycles (see Top).
+Records reach the output register in cycle 11, against the specification's 12,
+and the spare cycle is kept for timing repair. A cycle added between the carry
+read and the filter widens the carry forwarding by one beat. A cycle added
+after the pick brings four more records to the top's queue, and the queue
+reserve has room for one such cycle (see Top).
 
 Stalls
 ------
@@ -129,14 +132,14 @@ Stalls
 Three causes hold the lane, and each comes from a register:
 
 - A beat with ``h`` hits holds the pick for ceil(``h``/4) cycles. The hit
-  count is registered at the end of cycle 2, so the pick knows its length
-  before it starts. Stages 0 to 3 hold with it.
+  count is registered at the end of cycle 5, so the pick knows its length
+  before it starts. Stages 0 to 5 hold with it.
 - The top's room signal is registered at the partition's input. While it is
-  low the pick takes nothing, stages 0 to 3 hold, and stages 5 to 8 drain.
+  low the pick takes nothing, stages 0 to 5 hold, and stages 7 to 11 drain.
 - A ring access to a literal copy takes that SRAM's port for one cycle. The
   ring node holds each word three cycles, so the access is known in advance
-  from the node's registers. Stages 0 to 6 hold for the cycle, and stages 7 and
-  8 pass a bubble.
+  from the node's registers. Stages 0 to 9 hold for the cycle, and stages 10
+  and 11 pass a bubble.
 
 The hold signals drive the enables of each stage's clock gates, never a
 multiplexer enable broadcast to the stage's flops. The SRAMs keep their clocks
@@ -174,7 +177,7 @@ two ahead writes at the edge after the read, and the beat three ahead writes at
 the same edge as the read, which returns the old word. The filter therefore
 keeps the new states of the last three beats with their flow numbers and takes
 the youngest one whose flow matches, and otherwise the SRAM data. Back-to-back
-beats of one flow never stall. A uniform hold of stages 0 to 3 keeps these
+beats of one flow never stall. A uniform hold of stages 0 to 5 keeps these
 distances.
 
 Buckets, hash and the literal table
@@ -201,22 +204,25 @@ queue holds 64 lane records of 23 bits and takes up to four a cycle.
 The room signal for the lane is a register in the spine, and it is low while
 fewer than 32 entries are free. The reserve follows from the loop:
 
-- A pick loaded at the end of cycle ``p`` passes select, read, compare and the
-  partition's output register in cycles ``p+1`` to ``p+4``, and is written
-  into the queue at the end of ``p+4``.
+- A pick loaded at the end of cycle ``p`` passes select, request, read,
+  compare and the partition's output register in cycles ``p+1`` to ``p+5``.
+  The records go from the partition's match port straight into the queue, at
+  the end of ``p+5``.
 - The room register loads at the same edge, from the count that includes the
-  records written then. If it falls at the end of cycle ``q``, the partition's
-  room register sees it in ``q+2``, and its clock gate stops the pick of that
-  cycle.
-- Picks loaded at the ends of ``q-3`` to ``q+1`` are therefore not counted
-  when room falls. That is five cycles of four records, 20 records.
+  records written then. It drives the partition's ``match_ready`` directly. If
+  it falls at the end of cycle ``q``, the partition's room register sees it in
+  ``q+2``, and its clock gate stops the pick of that cycle.
+- Picks loaded at the ends of ``q-4`` to ``q+1`` are therefore not counted
+  when room falls. That is six cycles of four records, 24 records, which the
+  partition delivers from cycle ``q+1``, the first in which its
+  ``match_ready`` is low.
 - Room was high one edge earlier with at least 32 entries free, and at most
   four arrive a cycle, so at least 28 are free when it falls.
 
-The reserve leaves 8 entries spare, enough for two more registers on the loop
+The reserve leaves 4 entries spare, enough for one more register on the loop
 (a spine register on the records or on the room signal, or a spare pipeline
-cycle after the pick), each of which costs four. The other 32 entries absorb
-eight beats of four records while the merge works through them.
+cycle after the pick), which costs four. The other 32 entries absorb eight
+beats of four records while the merge works through them.
 
 The merge takes one lane record a cycle, round robin over the non-empty
 queues. It reads both rule SRAMs at ``{group, id}`` and emits one record
@@ -530,7 +536,7 @@ Port                        Outside      Inside
 ``match_ready`` in          350 ps       270 ps less setup, about 235 ps to the buffer's enables
 ring ports                  1.8 ns       2.18 ns of the 4 ns ring cycle
 partition ports             320 ps       320 ps, half the period on each side
-partition match outputs     400 ps       240 ps, the cycle-8 register to the pin
+partition match outputs     400 ps       240 ps, the cycle-11 register to the pin
 scan ports, functional      100 ps       top: idle in functional use, a token budget
 scan inputs, functional     290 ps       partition: the token, the spine's wire and 25 ps
 scan outputs, functional    320 ps       partition: the token, the spine's wire and 23 ps

@@ -84,7 +84,7 @@ views and are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane throughput (`bench_lane_gbps`) | at least 400 Gb/s | 400 Gb/s, 0 beats over four candidates | sign-off `bench`, `lane_whole30` |
-| Record latency, no stall | at most 12 cycles in the lane, 20 port to port | 18 port to port; the lane's share is not measured apart, and its pipeline puts records out at cycle 8 (the plan) | bench `test=latency`, `lane_whole30`, `top_whole25` |
+| Record latency, no stall | at most 12 cycles in the lane, 20 port to port | 18 port to port; the lane's share is not measured apart, and its pipeline puts a beat's records into the partition's output register 11 cycles after the beat enters its input register (the plan, Lane pipeline) | bench `test=latency`, `lane_whole30`, `top_whole25` |
 | Cells | about 310,000 placed | 375,008 standard cells routed (4 x 86,289 + 29,852), of which 2,844 are spares (4 x 525 + 744); 287,566 synthesized (4 x 67,150 + 18,966) | `lane_whole30`, `top_whole25` |
 | Setup at SS with OCV, lane | met after extraction; goal at least +11.5 ps | +17.4 ps | `lane_whole30` |
 | Setup at SS with OCV, top | met after extraction; goal at least +16.9 ps | +9.7 ps: met, **the goal open** (`signoff/pending`) | `top_whole25` |
