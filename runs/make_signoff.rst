@@ -95,8 +95,10 @@ the same time: 6 passed, 0 failed, in 28 min 1 s. Its layout is a second
 rebuild from a clean checkout, and its ``release-compare`` found the same
 four digests. ``.ci/run`` on a clean clone of ``e47e4c2``, which adds only
 records and bad inputs that CI does not run: 6 passed, 0 failed, in 23 min
-48 s, with the same digests once more. Earlier, a rebuild of ``lane_s13x`` in
-the project's own folder
+48 s, with the same digests once more. ``.ci/run`` on a clean clone of
+``6acd289``, whose changes since are to the interface, plan, review and README
+alone: 6 passed, 0 failed, in 32 min 19 s, and ``release-compare`` found the same
+four digests. Earlier, a rebuild of ``lane_s13x`` in the project's own folder
 had given the same DEF and GDS digest (runs/mpm_release_1_3.rst).
 
 ``make ir-pads`` in the clone after the top's run, with each partition's
